@@ -5,7 +5,7 @@ export DESIGN_NICKNAME = dsc_encoder
 export PLATFORM = asap7
 
 export VERILOG_FILES ?= $(RTL_FILES)
-export SDC_FILE = constraints/dsc_encoder_func.sdc
+export SDC_FILE = constraints/dsc_encoder_flow.sdc
 
 # Macros, typical view only
 SRAM_MASTERS = fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64
@@ -52,16 +52,6 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export TNS_END_PERCENT = 100
 
-# Clock tree
-# Clock buffers are named in LVT, since the first threshold voltage of the synthesis list only sets the flops.
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
-# Port budgets count from the clock arrival once the tree exists, so the stock repair after the tree is
-# skipped and the hook repairs after reading the SDC again. ORFS unsets SDC_FILE by then.
-export SKIP_CTS_REPAIR_TIMING = 1
-export FLOW_SDC_FILE = $(SDC_FILE)
-
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -69,3 +59,6 @@ export MAX_ROUTING_LAYER = M7
 # Reports
 # The clock muxes select each clock ahead of its reference pin, where the stock report_checks never ends.
 export SKIP_REPORT_METRICS = 1
+
+# The clock tree, routing and final stages, in a file of their own so that a change there redoes only them
+include $(dir $(lastword $(MAKEFILE_LIST)))backend.mk

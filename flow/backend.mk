@@ -1,0 +1,22 @@
+# ORFS settings of dsc_encoder from the clock tree on, included by config.mk
+
+# Clock tree
+# Clock buffers are named in LVT, since the first threshold voltage of the synthesis list only sets the flops.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
+# Port budgets count from the clock arrival once the tree exists, so the stock repair after the tree is
+# skipped and the hook repairs after reading the SDC again. ORFS unsets SDC_FILE by then.
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC_FILE = $(SDC_FILE)
+
+
+# Repair margins
+# Hold is repaired with 10 ps to spare at both corners, since the block's hold inside a chip's flat timing
+# reads a few picoseconds worse than alone.
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# Final report
+# The platform gives M8 and M9 no resistance, which stops the flow's own drop analysis.
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_pre.tcl
