@@ -32,14 +32,20 @@ FLOORPLAN_INPUTS = $(FLOW_KEYS)/netlist.key flow/config.mk flow/floorplan.mk flo
 	flow/scan_replace.tcl flow/pins.tcl flow/macro_place.tcl flow/pdn.tcl skip="$(SCAN_SKIP_INSTANCES)"
 PLACE_INPUTS = $(FLOW_KEYS)/floorplan.key flow/config.mk flow/scan_stitch.tcl flow/global_connect.tcl \
 	flow/place_repair.tcl
-CTS_INPUTS = $(FLOW_KEYS)/place.key flow/config.mk flow/cts_pre.tcl flow/cts_post.tcl $(wildcard constraints/*.sdc)
+CTS_INPUTS = $(FLOW_KEYS)/place.key flow/config.mk flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl $(wildcard constraints/*.sdc)
+GRT_INPUTS = $(FLOW_KEYS)/cts.key flow/backend.mk
+ROUTE_INPUTS = $(FLOW_KEYS)/grt.key flow/backend.mk
+FINISH_INPUTS = $(FLOW_KEYS)/route.key flow/backend.mk flow/final_pre.tcl
 
-.PHONY: synth floorplan place cts ci-flow flow-case-pin-side flow-clean FORCE
+.PHONY: synth floorplan place cts grt route finish ci-flow flow-case-pin-side flow-clean FORCE
 
 synth: $(FLOW_BUILD)/synth.done
 floorplan: $(FLOW_BUILD)/floorplan.done
 place: $(FLOW_BUILD)/place.done
 cts: $(FLOW_BUILD)/cts.done
+grt: $(FLOW_BUILD)/grt.done
+route: $(FLOW_BUILD)/route.done
+finish: $(FLOW_BUILD)/finish.done
 
 # Each stage runs again only when the content of its inputs changes
 $(FLOW_KEYS)/synth.key: FORCE
@@ -53,6 +59,15 @@ $(FLOW_KEYS)/place.key: $(FLOW_BUILD)/floorplan.done FORCE
 
 $(FLOW_KEYS)/cts.key: $(FLOW_BUILD)/place.done FORCE
 	@$(PYTHON) flow/stage_key.py $@ $(CTS_INPUTS)
+
+$(FLOW_KEYS)/grt.key: $(FLOW_BUILD)/cts.done FORCE
+	@$(PYTHON) flow/stage_key.py $@ $(GRT_INPUTS)
+
+$(FLOW_KEYS)/route.key: $(FLOW_BUILD)/grt.done FORCE
+	@$(PYTHON) flow/stage_key.py $@ $(ROUTE_INPUTS)
+
+$(FLOW_KEYS)/finish.key: $(FLOW_BUILD)/route.done FORCE
+	@$(PYTHON) flow/stage_key.py $@ $(FINISH_INPUTS)
 
 $(FLOW_BUILD)/synth.done: $(FLOW_KEYS)/synth.key
 	$(ORFS) clean_synth
@@ -79,6 +94,24 @@ $(FLOW_BUILD)/cts.done: $(FLOW_KEYS)/cts.key
 		FLOW_CORE_AREA="$$FLOW_CORE_AREA" do-cts
 	touch $@
 
+$(FLOW_BUILD)/grt.done: $(FLOW_KEYS)/grt.key
+	. $(FLOW_BUILD)/core_size.env && $(ORFS) FLOW_DIE_AREA="$$FLOW_DIE_AREA" \
+		FLOW_CORE_AREA="$$FLOW_CORE_AREA" do-5_1_grt
+	touch $@
+
+$(FLOW_BUILD)/route.done: $(FLOW_KEYS)/route.key
+	. $(FLOW_BUILD)/core_size.env && $(ORFS) FLOW_DIE_AREA="$$FLOW_DIE_AREA" \
+		FLOW_CORE_AREA="$$FLOW_CORE_AREA" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# Metal fill, the final database, DEF, netlist and SPEF, then the GDS
+$(FLOW_BUILD)/finish.done: $(FLOW_KEYS)/finish.key
+	. $(FLOW_BUILD)/core_size.env && $(ORFS) FLOW_DIE_AREA="$$FLOW_DIE_AREA" \
+		FLOW_CORE_AREA="$$FLOW_CORE_AREA" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	. $(FLOW_BUILD)/core_size.env && $(ORFS) FLOW_DIE_AREA="$$FLOW_DIE_AREA" \
+		FLOW_CORE_AREA="$$FLOW_CORE_AREA" do-gds
+	touch $@
+
 # Through global placement, then the flow's own checks on the placed database
 FLOW_PLACED_GP = $(FLOW_RESULTS)/3_3_place_gp.odb
 ci-flow: $(FLOW_BUILD)/floorplan.done
@@ -86,11 +119,8 @@ ci-flow: $(FLOW_BUILD)/floorplan.done
 		FLOW_CORE_AREA="$$FLOW_CORE_AREA" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	. $(FLOW_BUILD)/core_size.env && $(ORFS) FLOW_DIE_AREA="$$FLOW_DIE_AREA" FLOW_CORE_AREA="$$FLOW_CORE_AREA" \
 		run RUN_SCRIPT=flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_func CI_ODB=$(FLOW_PLACED_GP) CI_MODE=func
-	# The shift check's unconstrained scan endpoints are a listed miss: it still runs, and fails CI unless
-	# signoff/pending lists it.
 	. $(FLOW_BUILD)/core_size.env && $(ORFS) FLOW_DIE_AREA="$$FLOW_DIE_AREA" FLOW_CORE_AREA="$$FLOW_CORE_AREA" \
-		run RUN_SCRIPT=flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_shift CI_ODB=$(FLOW_PLACED_GP) CI_MODE=shift \
-		|| { grep -q '^ci_checks_shift ' signoff/pending && echo "ci_checks shift: failed, a listed miss in signoff/pending"; }
+		run RUN_SCRIPT=flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_shift CI_ODB=$(FLOW_PLACED_GP) CI_MODE=shift
 	$(OPENROAD) -python -exit scripts/check_floorplan.py --floorplan $(FLOW_RESULTS)/2_1_floorplan.odb \
 		$(FLOW_PLACED_GP)
 
@@ -104,45 +134,79 @@ flow-clean:
 	rm -rf $(FLOW_BUILD)
 
 # ==============================================================================
-# Scan chains and clock trees, on the database after the tree
+# Scan chains, clock trees, lanes, cell mix and outline: the project's own checks on the final database
 # ==============================================================================
 
-CTS_DB ?= $(FLOW_RESULTS)/4_cts.odb
+CHECK_DB ?= $(FLOW_RESULTS)/6_final.odb
+CHECK_SPEF ?= $(FLOW_RESULTS)/6_final.spef
 SCAN_CHAINS = $(FLOW_RESULTS)/scan_chains.tsv
+CHECK_WORK = build/checks
 
-.PHONY: scan-sim scan-case-broken clock-report clock-case-tight lane-skew lane-case-tight
+.PHONY: scan-sim scan-case-broken clock-report clock-case-tight lane-skew lane-case-tight slvt slvt-case-tight \
+	outline own-checks signoff
 
 scan-sim:
-	bash tests/scan/run.sh $(CTS_DB) $(SCAN_CHAINS)
+	bash tests/scan/run.sh $(CHECK_DB) $(SCAN_CHAINS)
 
 # The shift simulation must see exactly one failing chain in a copy with one link of chain 0 broken
 scan-case-broken:
-	@mkdir -p build/scan
-	bash tests/scan/run.sh --break $(CTS_DB) $(SCAN_CHAINS) | tee build/scan/case_broken.log || true
-	grep -q '^SCAN FAIL: 1 of 16 chains' build/scan/case_broken.log
+	@mkdir -p $(CHECK_WORK)
+	bash tests/scan/run.sh --break $(CHECK_DB) $(SCAN_CHAINS) | tee $(CHECK_WORK)/case_broken_scan.log || true
+	grep -q '^SCAN FAIL: 1 of 16 chains' $(CHECK_WORK)/case_broken_scan.log
 
 clock-report:
 	status=0; for mode in func shift; do \
-		CLOCK_DB=$(CTS_DB) CLOCK_MODE=$$mode $(OPENROAD) -exit -no_init scripts/clock_report.tcl || status=1; \
+		CLOCK_DB=$(CHECK_DB) CLOCK_SPEF=$(CHECK_SPEF) CLOCK_MODE=$$mode \
+			$(OPENROAD) -exit -no_init scripts/clock_report.tcl || status=1; \
 	done; exit $$status
 
 # Both checks must fail on the same database with a limit tightened to 1 ps
 clock-case-tight:
-	@mkdir -p build/cts_work
-	CLOCK_DB=$(CTS_DB) CLOCK_MODE=func CLOCK_SKEW_LIMIT_PS=1 $(OPENROAD) -exit -no_init scripts/clock_report.tcl \
-		| tee build/cts_work/case_tight_clock.log || true
-	grep -q '^clock report: FAIL' build/cts_work/case_tight_clock.log
+	@mkdir -p $(CHECK_WORK)
+	CLOCK_DB=$(CHECK_DB) CLOCK_SPEF=$(CHECK_SPEF) CLOCK_MODE=func CLOCK_SKEW_LIMIT_PS=1 \
+		$(OPENROAD) -exit -no_init scripts/clock_report.tcl | tee $(CHECK_WORK)/case_tight_clock.log || true
+	grep -q '^clock report: FAIL' $(CHECK_WORK)/case_tight_clock.log
 
 lane-skew:
 	status=0; for corner in SS FF; do \
-		LANE_DB=$(CTS_DB) LANE_CORNER=$$corner $(OPENROAD) -exit -no_init scripts/lane_skew.tcl || status=1; \
+		LANE_DB=$(CHECK_DB) LANE_SPEF=$(CHECK_SPEF) LANE_CORNER=$$corner \
+			$(OPENROAD) -exit -no_init scripts/lane_skew.tcl || status=1; \
 	done; exit $$status
 
 lane-case-tight:
-	@mkdir -p build/cts_work
-	LANE_DB=$(CTS_DB) LANE_CORNER=SS LANE_LIMIT_PS=1 $(OPENROAD) -exit -no_init scripts/lane_skew.tcl \
-		| tee build/cts_work/case_tight_lane.log || true
-	grep -q '^lane skew SS: FAIL' build/cts_work/case_tight_lane.log
+	@mkdir -p $(CHECK_WORK)
+	LANE_DB=$(CHECK_DB) LANE_SPEF=$(CHECK_SPEF) LANE_CORNER=SS LANE_LIMIT_PS=1 \
+		$(OPENROAD) -exit -no_init scripts/lane_skew.tcl | tee $(CHECK_WORK)/case_tight_lane.log || true
+	grep -q '^lane skew SS: FAIL' $(CHECK_WORK)/case_tight_lane.log
+
+slvt:
+	$(OPENROAD) -python -exit scripts/slvt_share.py $(CHECK_DB)
+
+# The share check must fail on the same database with its limit at 1%
+slvt-case-tight:
+	! $(OPENROAD) -python -exit scripts/slvt_share.py --max 1 $(CHECK_DB)
+
+outline:
+	$(OPENROAD) -python -exit scripts/check_floorplan.py --floorplan $(FLOW_RESULTS)/2_1_floorplan.odb $(CHECK_DB)
+
+# Every own check and the case that must make it fail; each line of the summary is one target
+OWN_CHECKS = scan-sim scan-case-broken xcheck xcheck-fault lane-skew lane-case-tight clock-report clock-case-tight \
+	slvt slvt-case-tight outline flow-case-pin-side
+own-checks:
+	@mkdir -p $(CHECK_WORK); rm -f $(CHECK_WORK)/summary.txt
+	@for check in $(OWN_CHECKS); do \
+		if $(MAKE) --no-print-directory $$check > $(CHECK_WORK)/$$check.log 2>&1; then \
+			echo "pass  $$check" | tee -a $(CHECK_WORK)/summary.txt; \
+		else echo "FAIL  $$check (log: $(CHECK_WORK)/$$check.log)" | tee -a $(CHECK_WORK)/summary.txt; fi; \
+	done
+	@failed=$$(grep -c '^FAIL' $(CHECK_WORK)/summary.txt); \
+		echo "own checks: $$(grep -c '^pass' $(CHECK_WORK)/summary.txt) passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# The whole sign-off: the design to GDS, every check of the sign-off command in both modes at every corner,
+# then the project's own checks. Both always run; the target fails if either does.
+signoff: finish
+	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/dsc_encoder -j $(NUM_CORES) || status=1; \
+		$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 # ==============================================================================
 # Cases and model
@@ -163,14 +227,15 @@ model-test:
 unit:
 	for unit in infra lane mux front loop; do bash tests/unit/$$unit/run.sh || exit 1; done
 
-.PHONY: xcheck slvt
+.PHONY: xcheck xcheck-fault
 
 xcheck:
 	bash tests/xcheck/run.sh
 
-SLVT_DB ?= $(FLOW_RESULTS)/3_place.odb
-slvt:
-	$(OPENROAD) -python -exit scripts/slvt_share.py $(SLVT_DB)
+# The reset simulation must fail on a copy of the RTL with a known reset bug
+xcheck-fault:
+	! bash tests/xcheck/run.sh --fault
+
 
 # ==============================================================================
 # Bench and sign-off

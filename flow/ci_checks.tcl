@@ -28,6 +28,14 @@ foreach command $queries {
   rename ::$command {}
   rename ::ci_$command ::$command
 }
+# OpenSTA passes no rising edge through an ICG cell whose SE pin is held at 1, so with scan_en at 1 every
+# register behind a clock gate reads as unconstrained here, though sign-off times them. The shift check
+# leaves scan_en free instead, arriving from the tester like the other inputs: both the SI and the D
+# paths are then timed at scan_clk.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay -clock scan_clk 0 [get_ports scan_en]
+}
 
 # Unconstrained endpoints. A forwarded clock's port is a clock source, not an endpoint, and a reset
 # synchronizer's first stage is bounded by the set_max_delay from its reset port.
