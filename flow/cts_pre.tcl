@@ -5,6 +5,15 @@ set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
 
+# The tree builder moves the forwarded-clock chains' inputs onto its leaves and stops on a dont_touch cell,
+# so the chains are released here; the step after the tree hangs each chain on its lane's leaf and makes
+# it dont_touch again.
+foreach inst [$block getInsts] {
+  if {[string match {*u_clock_forward.u_delay_*} [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
+
 # Registers that drive a net, looking back through buffers and inverters
 proc clock_channel_registers {net} {
   set registers {}
