@@ -87,8 +87,8 @@ foreach entry $::cts_macro_clocks {
 # Lane leaves
 # Each lane's 16 data and valid registers and its forwarded-clock chain get a leaf buffer of their own, a
 # copy of the leaf that most of the registers already hang on, so that only the branches after it differ.
-# The registers, the chain and the port buffers stay as they are from here on, since the chain is sized
-# against an x1 flop's clock-to-QN.
+# The chain and the port buffers stay as they are from here on, since the chain is sized against an x1
+# flop's clock-to-QN; the registers stay free for hold repair on their scan inputs.
 proc lane_port_driver {block port} {
   set net [[$block findBTerm $port] getNet]
   set path {}
@@ -130,7 +130,9 @@ for {set lane 0} {$lane < 4} {incr lane} {
       continue
     }
     lappend registers [$register getName]
-    lappend fixed {*}$path
+    # The register itself stays free: the lane's scan chain runs from register to register across the
+    # lane leaves, and hold repair buffers those SI pins.
+    lappend fixed {*}[lrange $path 0 end-1]
   }
   lassign [lane_port_driver $block "fclk\[$lane\]"] forward_path forward_input
   if {$forward_input eq ""} {
@@ -193,6 +195,11 @@ assign_ndr -ndr clock_double -all_clocks
 # Constraints with the tree, then repair
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
+# With both corners loaded, a forwarded clock's latency mixes them, so the flow sees each lane's data
+# against a strobe of the other corner, and hold repair then fails on the dont_touch lane registers. Repair
+# leaves the lane outputs alone from here on: their cells are fixed above, and scripts/lane_skew.tcl
+# judges them one corner at a time, as sign-off does.
+set_false_path -to [get_ports {lane_data[*] lane_valid[*]}]
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
