@@ -34,7 +34,7 @@ PLACE_INPUTS = $(FLOW_KEYS)/floorplan.key flow/config.mk flow/scan_stitch.tcl fl
 	flow/place_repair.tcl
 CTS_INPUTS = $(FLOW_KEYS)/place.key flow/config.mk flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl $(wildcard constraints/*.sdc)
 GRT_INPUTS = $(FLOW_KEYS)/cts.key flow/backend.mk
-ROUTE_INPUTS = $(FLOW_KEYS)/grt.key flow/backend.mk
+ROUTE_INPUTS = $(FLOW_KEYS)/grt.key flow/backend.mk flow/route_pre.tcl flow/lane_trim.tcl
 FINISH_INPUTS = $(FLOW_KEYS)/route.key flow/backend.mk flow/final_pre.tcl
 
 .PHONY: synth floorplan place cts grt route finish ci-flow flow-case-pin-side flow-clean FORCE
@@ -99,9 +99,12 @@ $(FLOW_BUILD)/grt.done: $(FLOW_KEYS)/grt.key
 		FLOW_CORE_AREA="$$FLOW_CORE_AREA" do-5_1_grt
 	touch $@
 
+# The forwarded-clock trim goes in as the detailed-routing hook here, on the stage's own command line, so
+# that it is keyed with routing and not with the clock tree.
 $(FLOW_BUILD)/route.done: $(FLOW_KEYS)/route.key
 	. $(FLOW_BUILD)/core_size.env && $(ORFS) FLOW_DIE_AREA="$$FLOW_DIE_AREA" \
-		FLOW_CORE_AREA="$$FLOW_CORE_AREA" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+		FLOW_CORE_AREA="$$FLOW_CORE_AREA" PRE_DETAIL_ROUTE_TCL=$(abspath flow/route_pre.tcl) \
+		do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # Metal fill, the final database, DEF, netlist and SPEF, then the GDS
