@@ -23,6 +23,12 @@ read_db $database
 
 set ::clock_tree_built 1
 read_sdc constraints/dsc_encoder_$mode.sdc
+# OpenSTA passes no edge through an ICG cell whose SE pin is held at 1, so in shift mode the registers
+# behind the two clock gates would have no arrival. scan_en is left free for the report; the gates then
+# pass scan_clk as they do on silicon in shift.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   read_spef $::env(CLOCK_SPEF)
 } else {
