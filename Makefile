@@ -34,7 +34,10 @@ PLACE_INPUTS = $(FLOW_KEYS)/floorplan.key flow/config.mk flow/scan_stitch.tcl fl
 	flow/place_repair.tcl
 CTS_INPUTS = $(FLOW_KEYS)/place.key flow/config.mk flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl $(wildcard constraints/*.sdc)
 GRT_INPUTS = $(FLOW_KEYS)/cts.key flow/backend.mk
-ROUTE_INPUTS = $(FLOW_KEYS)/grt.key flow/backend.mk flow/route_pre.tcl flow/lane_trim.tcl
+# Detailed routing stops after this many iterations; a trial pass may take fewer than the stock 64
+ROUTE_END_ITERATION ?= 64
+ROUTE_INPUTS = $(FLOW_KEYS)/grt.key flow/backend.mk flow/route_pre.tcl flow/lane_trim.tcl \
+	end_iteration=$(ROUTE_END_ITERATION)
 FINISH_INPUTS = $(FLOW_KEYS)/route.key flow/backend.mk flow/final_pre.tcl
 
 .PHONY: synth floorplan place cts grt route finish ci-flow flow-case-pin-side flow-clean FORCE
@@ -104,6 +107,7 @@ $(FLOW_BUILD)/grt.done: $(FLOW_KEYS)/grt.key
 $(FLOW_BUILD)/route.done: $(FLOW_KEYS)/route.key
 	. $(FLOW_BUILD)/core_size.env && $(ORFS) FLOW_DIE_AREA="$$FLOW_DIE_AREA" \
 		FLOW_CORE_AREA="$$FLOW_CORE_AREA" PRE_DETAIL_ROUTE_TCL=$(abspath flow/route_pre.tcl) \
+		DETAILED_ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) \
 		do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
