@@ -92,7 +92,10 @@ that covers it. Bench runs are named as in ``design.json``; ``flow`` runs are re
        clock cell, 70 ps apart with derate against 35.
      - serious
      - ``dsc_clock_forward`` holds a chain that matches the flop's clock-to-Q across corners.
-     - ``make lane-skew`` (scripts/lane_skew.tcl, SS and FF in separate sessions), so far run only on a stand-in; signoff port budgets on the lanes
+     - ``make lane-skew`` (scripts/lane_skew.tcl, SS and FF in separate sessions) on the whole
+       block, record full pass 1: the chain as drawn left data 28 to 61 ps ahead of fclk at SS, and
+       ``flow/route_pre.tcl`` takes two cells out of each chain; sign-off's port budgets on the
+       lanes
    * - R12
      - The stage budget used SLVT light-load figures and left out skew and clock derate.
      - serious
@@ -103,19 +106,22 @@ that covers it. Bench runs are named as in ``design.json``; ``flow`` runs are re
      - moderate
      - Clock buffers named in LVT or SLVT, flops LVT, M5 and M6 with a non-default rule, gates
        cloned to leaf clusters.
-     - ``make clock-report`` (run only on a stand-in so far) and ``make slvt`` (11.8% at placement 2)
+     - ``make clock-report`` on the whole block, record full pass 1: still missed (core_clk
+       321 to 427 ps, 105.6 ps of skew, in func at SS); ``make slvt`` (11.9% at global route)
    * - R14
      - Every macro input needs 55 ps of hold at FF, and the stock tree clocks macros early.
      - moderate
      - Macro clock pins hung on their channel registers' leaf; room for hold buffers; unused
        inputs tied.
-     - planned: hold at FF in the full sign-off run
+     - the flow's hold repair at both corners (met with 10 ps to spare after the tree and after
+       global routing, record full pass 1); hold at FF in the whole sign-off run
    * - R15
      - scan_clk entering far from the core root misses hold between domains in shift.
      - moderate
      - scan_clk beside core_clk, one balanced spine to the three root muxes, no chain across
        domains.
-     - shift-mode timing in the full sign-off run (not yet run); ``make scan-sim`` through every chain, so far on a stand-in
+     - shift-mode timing in the whole sign-off run; ``make scan-sim`` through every chain of the
+       whole block (16 chains pass on the clock tree's database, record full pass 1)
    * - R16
      - "One more group after ready falls" contradicts valid/ready.
      - moderate

@@ -85,3 +85,14 @@ file.
      - n/a
      - 25,788 (incl. macros)
      - 2026-12-23-place-2.rst
+   * - 2026-12-23
+     - full pass 1
+     - e627183 (RTL), this session's flow commits
+     - global route; detailed route not finished
+     - +0.014 (flow, global route)
+     - 0.0
+     - +10.0 (flow, both corners)
+     - 0
+     - 109,431 markers after the first iteration (not finished)
+     - 27,707 (incl. macros)
+     - 2026-12-23-full-pass-1.rst

@@ -1,0 +1,84 @@
+Integration notes
+=================
+
+What chip integration needs to place, feed, clock and time ``dsc_encoder`` as a hard block. The
+plan chapter gives how the block is built, and the interface chapter what its ports do. Figures
+here name the run that gave them; the run tables in ``runs/`` hold the rest.
+
+Outline and layers
+------------------
+
+The block is a rectangle of 257.04 x 184.95 um (47,539 um2), with its core 2.16 um inside each
+edge (252.72 x 180.63 um). The outline is frozen; ``flow/floorplan.mk`` holds it as
+``FLOORPLAN_FROZEN_CORE`` and ``scripts/check_floorplan.py`` fails on any other.
+
+Signals route on M1 to M7 only. M8 and M9 carry nothing but the supply, so the chip may route
+over the block on M8 and above only where it keeps clear of the block's M8 and M9 straps.
+
+Pins
+----
+
+==========  =====  ==========================================================================
+edge        layer  pins
+==========  =====  ==========================================================================
+west        M4     ``pix_*``, with ``core_clk``, ``scan_clk`` and ``core_rst_n`` at the middle
+north       M5     ring pins in the west half (``ring_clk`` and ``ring_rst_n`` in their middle),
+                   ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` in the east half
+east        M4     lanes 0 to 3 from north to south, 14.4 um apart; each lane's 16 data pins,
+                   valid and ``fclk[k]`` at a 0.48 um pitch with ``fclk[k]`` in their middle;
+                   ``lane_clk`` and ``lane_rst_n`` between lanes 1 and 2
+south       -      none
+==========  =====  ==========================================================================
+
+``flow/pins.tcl`` places them; the floorplan check fails on a pin off its edge.
+
+Supply
+------
+
+The block's supply pins are its M9 straps: 1.6 um wide, one VDD and one VSS strap in every 20 um,
+running north to south over the whole core. The chip's bump grid is expected to meet them on a
+40 um grid for each rail, and sign-off's drop analysis is fed there: VDD on every other VDD strap
+at y = 20, 60, 100, 140 and 180 um, VSS on every other VSS strap at y = 40, 80, 120 and 160 um
+(58 points in all, in the ``[power.sources]`` table of the sign-off configuration, written by
+``scripts/power_sources.py`` from the floorplan database). The static drop is to stay within 3%
+of 0.63 V at SS on each rail. A bump grid that meets fewer straps, or a coarser one, gives more
+drop than sign-off saw.
+
+Clocks
+------
+
+``core_clk`` (1.25 ns), ``lane_clk`` (1.6 ns) and ``ring_clk`` (10 ns) each enter through a root
+clock mux that passes ``scan_clk`` when ``test_mode`` is 1. Each lane's ``fclk[k]`` leaves with
+its data, edge aligned, within 35 ps of it at the pins; the adapter samples on the edge that
+launched each bit. The port budgets of the plan chapter count from each clock's mean arrival at
+the registers, so the chip's clock at the pin may be taken as ideal to that extent.
+
+Insertion delay from the pin at SS, on the clock tree of full pass 1 (``make clock-report``,
+placement parasitics, no derate; not yet the final layout's figures):
+
+==========  ======  ==================  =========
+clock       mode    sinks' arrival      skew
+==========  ======  ==================  =========
+core_clk    func    321.2 to 426.8 ps   105.6 ps
+lane_clk    func    215.8 to 256.5 ps   40.7 ps
+scan_clk    shift   369.4 to 475.0 ps   105.6 ps (core_clk tree)
+scan_clk    shift   524.8 to 565.5 ps   40.7 ps (lane_clk tree)
+==========  ======  ==================  =========
+
+A chip that balances its clocks to the block should take these as provisional: the core_clk
+figures miss the plan's 80 ps and 350 ps and are listed as open.
+
+Test
+----
+
+16 scan chains run from ``scan_in[k]`` to ``scan_out[k]``: 14 in ``core_clk``, chain 14 in
+``lane_clk`` and chain 15 in ``ring_clk``, each shifted by ``scan_clk`` at 10 ns with
+``test_mode`` and ``scan_en`` at 1. The order of each chain is written by the flow to
+``scan_chains.tsv`` beside the final database. In functional use ``test_mode`` and ``scan_en``
+are tied to 0.
+
+Views
+-----
+
+``make finish`` writes the final database, DEF, Verilog netlist, SDC, SPEF and GDS of the block.
+No Liberty timing view or LEF abstract is written yet.

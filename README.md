@@ -9,36 +9,44 @@ macros and is signed off in two modes, `func` and `shift`, at SS and FF.
 ![placed layout](runs/2026-12-23-place-2.png)
 
 The block is **not signed off**. The RTL, its reference model and testbench, the constraints of
-both modes and the flow through placement are in place, and placed timing at SS meets within 8 ps.
-Scan stitching, clock-tree hooks and their report scripts are written and have run only on a
-stand-in design; routing and the whole sign-off run have not been done. The figures below come from
-the runs named in the last column (records in `runs/`, table in `runs/runs.rst`).
+both modes and the flow through global routing are in place, and the RTL and outline are frozen at
+`e627183` (doc/plan.rst, RTL freeze). The first full pass (record `runs/2026-12-23-full-pass-1.rst`,
+flow at the commits of this session) took the whole block through placement, the clock tree and
+global routing with setup and hold met in the flow's own two-corner view; detailed routing did not
+finish, so no GDS, extraction, routed timing, power, IR drop, DRC or LVS has been judged yet. The
+sign-off checks that need no routing were run on the global-route database. The figures below
+come from the runs named in the last column (records in `runs/`, table in `runs/runs.rst`).
 
 | target (SS, 0.63 V, 100 C unless stated) | specification | measured | run, commit |
 |---|---|---|---|
 | pixel rate, workload frame | 2,400 Mpixel/s | 2,400 | bench `test=workload`, `5c96027` |
-| core_clk setup, 1.25 ns, 30 ps uncertainty, 5% OCV | slack >= 0 | -7.5 ps placed, ideal clocks | placement 2, `e627183` |
-| lane_clk setup, 1.6 ns, 40 ps uncertainty | slack >= 0 | +529.9 ps placed, ideal clocks | placement 2 |
-| ring_clk: 4 ns in, 5 ns out | slack >= 0 | +4,808 ps placed | placement 2 |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | not measured (no clock tree on the block yet) | |
-| core_clk and lane_clk skew, insertion delay | 80 ps, 350 ps | not measured on the block | |
-| lane data to fclk[k] at the pins, SS and FF | within ±35 ps | not measured on the block | |
-| SLVT share of standard cells | at most 32% | 11.8% placed | placement 2 |
-| outline | rectangle, aspect at most 1.5 | 252.7 x 180.6 um core, 1.40 | placement 2 |
-| start utilization | 56% | 55.96% | placement 2 |
-| signal layers | M1 to M7, M8 and M9 power | set in the flow; not routed | |
+| core_clk setup, 1.25 ns, 30 ps uncertainty, 5% OCV | slack >= 0 | +0.014 ps at global route (flow's estimate, both corners) | full pass 1 |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +10.0 ps at global route (flow's estimate) | full pass 1 |
+| routed timing, every mode and corner | slack >= 0 | not measured: not routed | |
+| core_clk skew, insertion delay | 80 ps, 350 ps | 105.6 ps, 426.8 ps (func); 475.0 ps in shift | full pass 1, clock tree |
+| lane_clk skew, insertion delay | 80 ps, 350 ps | 40.7 ps, 256.5 ps (func); 565.5 ps in shift | full pass 1, clock tree |
+| lane data to fclk[k] at the pins, SS and FF | within ±35 ps | -24.6 to +4.3 ps at SS, -9.2 to +8.0 ps at FF, estimated before routing | full pass 1 |
+| scan chains | 16, shift through | 16 of 16 pass the shift simulation | full pass 1, clock tree |
+| SLVT share of standard cells | at most 32% | 11.9% | full pass 1, global route |
+| outline | rectangle, aspect at most 1.5 | 252.72 x 180.63 um core, 1.40 | full pass 1 |
+| start utilization | 56% | 56.03% | full pass 1 |
+| signal layers | M1 to M7, M8 and M9 power | global routes on M2 to M7; not detail-routed | full pass 1 |
 | static IR drop per rail | at most 3% | not measured | |
-| instances | about 49,000 | 145,120 synthesized | placement 2 |
+| instances | about 49,000 | 145,120 synthesized, 155,061 at global route | full pass 1 |
 
 What is closed: the function (the bench's twelve runs pass against the bit-exact model, including
 each reset alone and together, commits, stalls and the rate-buffer limits), the pixel rate,
-mutants (29 of 30 and 20 of 20 caught; the one survivor is reasoned, not proved, to change no output), coverage (99.4% of lines and 96.9% of branches, `signoff --only coverage` at `e5902c0`), the four-state
-reset simulation, placed setup timing at SS, the outline, start utilization and the SLVT share.
-What is open: the clock trees, hold, the lane window, routing, IR drop, DRC and LVS and every other
-check of the whole sign-off run, and the cell count, three times the estimate. `signoff/pending`
-lists the open items with their figures. CI takes about an hour, most of it global placement, and its shift-mode flow check
-(20 unconstrained scan endpoints after global placement) is a listed miss. One bench run (`test=mpp`) uses an 83 MHz lane clock, below
-the specified 625 MHz, to make words wait in the word buffers.
+mutants (29 of 30 and 20 of 20 caught; the one survivor is reasoned, not proved, to change no output),
+coverage (99.4% of lines and 96.9% of branches, `signoff --only coverage` at `e5902c0`), the four-state
+reset simulation, and on the global-route database sign-off's size, structure, equiv, gatesim
+(24 of 24), crossings, placement and macros checks, the scan shift simulation, the outline, start
+utilization and the SLVT share. What is open: detailed routing and everything judged on a routed
+block (timing in both modes at SS and FF, electrical, parasitics, power, IR drop, DRC, LVS), the
+clock trees' skew and insertion delay, the lane window after extraction, and the cell count, three
+times the estimate (sign-off's size check passes, at 1.5 times the locked 98,000). `signoff/pending`
+lists the open items with their figures. CI takes about an hour, most of it global placement.
+One bench run (`test=mpp`) uses an 83 MHz lane clock, below the specified 625 MHz, to make words
+wait in the word buffers.
 
 ## Tools
 
@@ -52,9 +60,11 @@ Verilator, Icarus Verilog, KLayout's Python module, and Python 3 with pytest and
 |---|---|
 | `make ci` | the test command: regenerates the cases and compares, model checks, unit benches, the bench and mutants under `signoff`, the flow through global placement with its checks, and early sign-off |
 | `make bench` | `signoff run signoff/dsc_encoder.toml --only lock,design,bench` |
-| `make synth`, `make floorplan`, `make place` | the flow, each stage redone only when its inputs change |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make finish` | the flow to GDS, each stage redone only when its inputs change |
+| `make signoff` | the flow to GDS, `signoff run signoff/dsc_encoder.toml` (every check), then `make own-checks` |
+| `make own-checks` | the project's own checks on the final database, each beside a case that must fail: scan shift simulation, reset simulation, lane skew, clock report, SLVT share, outline |
 | `make cases` | writes the test cases in `tests/cases/` from the reference model |
-| `make xcheck`, `make slvt` | the four-state reset simulation; the SLVT share of a placed database |
+| `make xcheck`, `make slvt` | the four-state reset simulation; the SLVT share of a database (`CHECK_DB`) |
 
 `build/` holds every result and is never committed.
 
@@ -62,7 +72,7 @@ Verilator, Icarus Verilog, KLayout's Python module, and Python 3 with pytest and
 
 | folder | contents |
 |---|---|
-| `doc/` | the plan (`plan.rst`), the interface (`interface.rst`), the coding (`coding.rst`), the design review table |
+| `doc/` | the plan (`plan.rst`), the interface (`interface.rst`), the coding (`coding.rst`), the integration notes (`integration.rst`), the design review table |
 | `rtl/`, `models/` | the RTL, one module per file, and behavioural models of the three SRAM macros |
 | `model/` | the bit-exact reference model in Python, and its trace tool |
 | `tb/`, `tests/` | the top-level testbench, unit benches, model checks and test cases |
