@@ -290,3 +290,24 @@ Cell count
 The specification's estimate is 49,000 instances, counted as the standard cells of the
 synthesized netlist. The first synthesis measures it and decides ``SLICES`` within 2 to 3; the
 figure and the decision are recorded in ``runs/``.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``e627183``, the RTL of placement 2 and of the first pass through the
+whole flow. From here on an RTL change needs a reason from a report, a review finding or a failing
+test, given in its commit message.
+
+The outline is frozen with it (``FLOORPLAN_FROZEN_CORE`` in ``flow/floorplan.mk``):
+
+==================  ==========================  ==============
+                    width x height              area
+==================  ==========================  ==============
+die                 257.04 x 184.95 um          47,539.5 um2
+core                252.72 x 180.63 um          45,648.8 um2
+==================  ==========================  ==============
+
+The core sits 2.16 um inside each die edge, its aspect ratio is 1.40, and the start utilization it
+gives is 56.03%: 17,429 um2 of standard cells after scan replacement and 8,146 um2 of macros, over
+the core area (``scripts/check_floorplan.py`` on the floorplan database of the first full pass;
+placement 2 read 55.96% on its own).
