@@ -6,8 +6,8 @@ FLOORPLAN_ASPECT_RATIO = 1.4
 FLOORPLAN_MAX_ASPECT_RATIO = 1.5
 # Die edge to core edge, um
 FLOORPLAN_CORE_MARGIN = 2.16
-# Core width and height in um once the outline is frozen at RTL freeze; until then it follows the netlist
-FLOORPLAN_FROZEN_CORE =
+# Core width and height in um, frozen with the RTL at e627183 (the plan, RTL freeze)
+FLOORPLAN_FROZEN_CORE = 252.72 180.63
 
 # Flops that stay out of scan: both stages of every reset synchronizer and the first stage of every other one
 SCAN_SKIP_INSTANCES = *reset*sync.* *_sync.stage0_q*
