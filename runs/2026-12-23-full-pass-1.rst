@@ -1,10 +1,11 @@
 Full pass 1: the whole block through the clock tree, routing and GDS
 ====================================================================
 
-Run: ``make place``, ``make cts`` and ``make grt`` at 8 threads, then
-``make route ROUTE_END_ITERATION=1`` and ``make finish`` at 12 threads, on the RTL of ``e627183``
-(the frozen RTL) with the flow as committed in this session. The pass was meant to take
-the trial netlist through every stage however dirty, so that each check runs on the real design.
+Run: ``make place``, ``make cts`` and ``make grt`` at 8 threads, ``make route`` at 12 threads
+(stopped in its second iteration), then ``make route ROUTE_END_ITERATION=0`` at 10 threads, on the
+RTL of ``e627183`` (the frozen RTL) with the flow as committed in this session. The pass was meant
+to take the trial netlist through every stage however dirty, so that each check runs on the real
+design.
 
 Stages
 ------
@@ -19,7 +20,7 @@ clock tree          13 min      setup met, hold met with the 10 ps margin, 5,399
                                 buffers (both corners loaded, as the flow repairs)
 global routing      36 min      no overflow; then repair: setup +0.014 ps, hold +10.0 ps,
                                 155 more buffers and 111 more hold buffers
-detailed routing    35 min      first iteration only: 109,431 markers (stopped, see below)
+detailed routing    44 min      first iteration only (10 threads): 109,431 markers
 final, GDS          -           not reached
 ==================  ==========  ========================================================
 
@@ -185,14 +186,23 @@ Detailed routing
 The second iteration ran at about 6 minutes for each tenth of the block, with 1 to 2 GB of memory
 left, so at that pace the 64 iterations could not end inside this session; the run was stopped
 there. Most markers are on M2, where the cells' pins are reached. A second attempt with
-``ROUTE_END_ITERATION=0`` (one iteration only, to get a routed database however dirty) was
-started at 10 threads.
+``ROUTE_END_ITERATION=0`` at 10 threads ran the first iteration alone in 44 minutes (peak 43.8 GB)
+and ended on the same 109,431 markers, so the router repeats itself at a different thread count. Its
+database, with filler cells, is the dirty routed layout of this pass. The final stage (fill,
+extraction, the flow's drop analysis, GDS) was started on it at the end of the session and had not
+finished, so none of its figures is here.
+
+.. image:: 2026-12-23-full-pass-1.png
+
+The picture (``scripts/layout_picture.py`` from that database's DEF) draws the outline, the cells
+and fill as one grey field and the 14 macros; it does not draw the wires.
 
 What failed or went unchecked
 -----------------------------
 
-- Detailed routing: not finished (see above), so no GDS, no extraction and no routed timing,
-  electrical, power, IR drop, DRC or LVS check has run; the whole ``make signoff`` has not run.
+- Detailed routing: one iteration only, 109,431 markers (see above); the final stage did not
+  finish, so no GDS, no extraction and no routed timing, electrical, power, IR drop, DRC or LVS
+  check has run, and the whole ``make signoff`` has not run.
 - Clock trees: core_clk misses both its skew (105.6 ps) and insertion (426.8 ps) targets, and in
   shift mode core_clk (475.0 ps) and lane_clk (565.5 ps) miss insertion. Each is in
   ``signoff/pending``.

@@ -88,11 +88,11 @@ file.
    * - 2026-12-23
      - full pass 1
      - e627183 (RTL), this session's flow commits
-     - global route; detailed route not finished
+     - detailed route, first iteration only
      - +0.014 (flow, global route)
      - 0.0
      - +10.0 (flow, both corners)
      - 0
-     - 109,431 markers after the first iteration (not finished)
+     - 109,431 markers (first iteration only)
      - 27,707 (incl. macros)
      - 2026-12-23-full-pass-1.rst

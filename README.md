@@ -12,8 +12,9 @@ The block is **not signed off**. The RTL, its reference model and testbench, the
 both modes and the flow through global routing are in place, and the RTL and outline are frozen at
 `e627183` (doc/plan.rst, RTL freeze). The first full pass (record `runs/2026-12-23-full-pass-1.rst`,
 flow at the commits of this session) took the whole block through placement, the clock tree and
-global routing with setup and hold met in the flow's own two-corner view; detailed routing did not
-finish, so no GDS, extraction, routed timing, power, IR drop, DRC or LVS has been judged yet. The
+global routing with setup and hold met in the flow's own two-corner view; detailed routing ran its
+first iteration only and left 109,431 markers, and the final stage did not run, so no GDS,
+extraction, routed timing, power, IR drop, DRC or LVS has been judged yet. The
 sign-off checks that need no routing were run on the global-route database. The figures below
 come from the runs named in the last column (records in `runs/`, table in `runs/runs.rst`).
 
@@ -30,7 +31,7 @@ come from the runs named in the last column (records in `runs/`, table in `runs/
 | SLVT share of standard cells | at most 32% | 11.9% | full pass 1, global route |
 | outline | rectangle, aspect at most 1.5 | 252.72 x 180.63 um core, 1.40 | full pass 1 |
 | start utilization | 56% | 56.03% | full pass 1 |
-| signal layers | M1 to M7, M8 and M9 power | global routes on M2 to M7; not detail-routed | full pass 1 |
+| signal layers | M1 to M7, M8 and M9 power | routed on M2 to M7, one iteration, 109,431 markers | full pass 1 |
 | static IR drop per rail | at most 3% | not measured | |
 | instances | about 49,000 | 145,120 synthesized, 155,061 at global route | full pass 1 |
 
