@@ -1,5 +1,5 @@
-Full pass 1: the whole block through the clock tree, routing and GDS
-====================================================================
+Full pass 1: the whole block through the clock tree and routing
+===============================================================
 
 Run: ``make place``, ``make cts`` and ``make grt`` at 8 threads, ``make route`` at 12 threads
 (stopped in its second iteration), then ``make route ROUTE_END_ITERATION=0`` at 10 threads, on the
