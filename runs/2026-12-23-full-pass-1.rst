@@ -21,7 +21,7 @@ clock tree          13 min      setup met, hold met with the 10 ps margin, 5,399
 global routing      36 min      no overflow; then repair: setup +0.014 ps, hold +10.0 ps,
                                 155 more buffers and 111 more hold buffers
 detailed routing    44 min      first iteration only (10 threads): 109,431 markers
-final, GDS          -           not reached
+final report        6 min       extraction and the flow's drop analysis; no GDS
 ==================  ==========  ========================================================
 
 Three runs of the clock-tree stage failed before this one, each on a cause now fixed in the flow:
@@ -188,9 +188,30 @@ left, so at that pace the 64 iterations could not end inside this session; the r
 there. Most markers are on M2, where the cells' pins are reached. A second attempt with
 ``ROUTE_END_ITERATION=0`` at 10 threads ran the first iteration alone in 44 minutes (peak 43.8 GB)
 and ended on the same 109,431 markers, so the router repeats itself at a different thread count. Its
-database, with filler cells, is the dirty routed layout of this pass. The final stage (fill,
-extraction, the flow's drop analysis, GDS) was started on it at the end of the session and had not
-finished, so none of its figures is here.
+database, with filler cells, is the dirty routed layout of this pass. The final stage's report
+(fill, ``global_connect``, extraction with the platform's rules, the flow's drop analysis) then
+ran on it in 6 minutes; the GDS step was not run.
+
+On that extracted layout, in one corner a session:
+
+``make lane-skew`` (6_final.odb with its SPEF)::
+
+    lane 0 at SS: data from -21.4 to +6.7 ps of fclk[0]
+    lane 3 at SS: data from -24.6 to +4.4 ps of fclk[3]
+    lane skew SS: pass
+    lane 0 at FF: data from -6.6 to +11.5 ps of fclk[0]
+    lane 3 at FF: data from -10.8 to +7.7 ps of fclk[3]
+    lane skew FF: pass
+
+``make clock-report``, func mode::
+
+    func   core_clk   core_clk    12106      303.2      405.1      101.9  FAIL
+    func   lane_clk   lane_clk      407      194.9      233.8       38.9  pass
+
+The flow's own static drop analysis (its default activity, fed over the block's M9 pins, not
+sign-off's feed points or workload) reads a worst drop of 67.1 mV on VDD and 71.1 mV on VSS,
+21.1 and 19.1 mV on average, against the 3% (about 19 mV) that sign-off will judge: a likely miss
+that only sign-off's ir check can settle. The routed setup and hold at SS and FF were not read.
 
 .. image:: 2026-12-23-full-pass-1.png
 
@@ -208,4 +229,6 @@ What failed or went unchecked
   ``signoff/pending``.
 - Hold and setup were met only in the flow's own view, with both corners loaded and estimated
   parasitics.
-- The lane window passes only on estimated parasitics, before routing.
+- The lane window passes on the extracted dirty layout (own script); sign-off's port check has not
+  run. The routing that it rests on has 109,431 markers.
+- The flow's drop analysis reads 67 to 71 mV worst against about 19 mV; sign-off's ir has not run.

@@ -13,8 +13,8 @@ both modes and the flow through global routing are in place, and the RTL and out
 `e627183` (doc/plan.rst, RTL freeze). The first full pass (record `runs/2026-12-23-full-pass-1.rst`,
 flow at the commits of this session) took the whole block through placement, the clock tree and
 global routing with setup and hold met in the flow's own two-corner view; detailed routing ran its
-first iteration only and left 109,431 markers, and the final stage did not run, so no GDS,
-extraction, routed timing, power, IR drop, DRC or LVS has been judged yet. The
+first iteration only and left 109,431 markers; the final report extracted that dirty layout, but
+no GDS was written and sign-off's routed timing, power, IR drop, DRC and LVS have not run. The
 sign-off checks that need no routing were run on the global-route database. The figures below
 come from the runs named in the last column (records in `runs/`, table in `runs/runs.rst`).
 
@@ -24,15 +24,15 @@ come from the runs named in the last column (records in `runs/`, table in `runs/
 | core_clk setup, 1.25 ns, 30 ps uncertainty, 5% OCV | slack >= 0 | +0.014 ps at global route (flow's estimate, both corners) | full pass 1 |
 | hold at SS and FF, 8 ps uncertainty | slack >= 0 | +10.0 ps at global route (flow's estimate) | full pass 1 |
 | routed timing, every mode and corner | slack >= 0 | not measured: not routed | |
-| core_clk skew, insertion delay | 80 ps, 350 ps | 105.6 ps, 426.8 ps (func); 475.0 ps in shift | full pass 1, clock tree |
-| lane_clk skew, insertion delay | 80 ps, 350 ps | 40.7 ps, 256.5 ps (func); 565.5 ps in shift | full pass 1, clock tree |
-| lane data to fclk[k] at the pins, SS and FF | within ±35 ps | -24.6 to +4.3 ps at SS, -9.2 to +8.0 ps at FF, estimated before routing | full pass 1 |
+| core_clk skew, insertion delay | 80 ps, 350 ps | 101.9 ps, 405.1 ps (func, extracted); 475.0 ps in shift (clock tree) | full pass 1 |
+| lane_clk skew, insertion delay | 80 ps, 350 ps | 38.9 ps, 233.8 ps (func, extracted); 565.5 ps in shift (clock tree) | full pass 1 |
+| lane data to fclk[k] at the pins, SS and FF | within ±35 ps | -24.6 to +6.7 ps at SS, -10.8 to +11.5 ps at FF (own script, extracted dirty routing) | full pass 1 |
 | scan chains | 16, shift through | 16 of 16 pass the shift simulation | full pass 1, clock tree |
 | SLVT share of standard cells | at most 32% | 11.9% | full pass 1, global route |
 | outline | rectangle, aspect at most 1.5 | 252.72 x 180.63 um core, 1.40 | full pass 1 |
 | start utilization | 56% | 56.03% | full pass 1 |
 | signal layers | M1 to M7, M8 and M9 power | routed on M2 to M7, one iteration, 109,431 markers | full pass 1 |
-| static IR drop per rail | at most 3% | not measured | |
+| static IR drop per rail | at most 3% | not judged by sign-off; the flow's own estimate reads 67.1 mV (VDD) and 71.1 mV (VSS) worst, a likely miss | full pass 1 |
 | instances | about 49,000 | 145,120 synthesized, 155,061 at global route | full pass 1 |
 
 What is closed: the function (the bench's twelve runs pass against the bit-exact model, including
