@@ -210,9 +210,11 @@ own-checks:
 		echo "own checks: $$(grep -c '^pass' $(CHECK_WORK)/summary.txt) passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # The whole sign-off: the design to GDS, every check of the sign-off command in both modes at every corner,
-# then the project's own checks. Both always run; the target fails if either does.
+# then the project's own checks. Both always run; the target fails if either does. SIGNOFF_FLAGS=--record
+# writes the run's figures to runs/signoff.csv, which the record check compares later runs with.
+SIGNOFF_FLAGS ?=
 signoff: finish
-	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/dsc_encoder -j $(NUM_CORES) || status=1; \
+	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/dsc_encoder -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 		$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 # ==============================================================================

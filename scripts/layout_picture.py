@@ -11,6 +11,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("def_file")
 parser.add_argument("png")
 parser.add_argument("--width", type=int, default=640)
+parser.add_argument("--wires", action="store_true", help="draw the M5 to M7 wires and the M9 straps")
 args = parser.parse_args()
 
 platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
@@ -42,6 +43,10 @@ for instance in top.each_inst():
 view.max_hier()
 
 styles = {"OUTLINE": (0xb8c2cf, 0xe4e9ef, 0), "MACRO": (0x1f4e79, 0x5b8cc0, 0)}
+if args.wires:
+    # M2 to M4 cover the core at this scale, so only the upper signal layers and the top straps are drawn
+    styles.update({"M5": (0x7fb2e0, 0x7fb2e0, 1), "M6": (0xc79ad8, 0xc79ad8, 1),
+                   "M7": (0xd9b84a, 0xd9b84a, 1), "M9": (0x707070, 0x707070, 1)})
 for info in layout.layer_infos():
     props = lay.LayerPropertiesNode()
     props.source_layer_index = layout.layer(info)
