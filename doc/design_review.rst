@@ -107,19 +107,26 @@ that covers it. Bench runs are named as in ``design.json``; ``flow`` runs are re
      - Clock buffers named in LVT or SLVT, flops LVT, M5 and M6 with a non-default rule, gates
        cloned to leaf clusters.
      - ``make clock-report`` on the whole block, record full pass 1: still missed (core_clk
-       321 to 427 ps, 105.6 ps of skew, in func at SS); ``make slvt`` (11.9% at global route)
+       321 to 427 ps, 105.6 ps of skew, in func at SS); ``make slvt`` (11.9% at global route).
+       The tree as now built (SLVT buffers, gate copies on the leaf clusters, own macro drivers,
+       a scan_clk spine) passes the same report in both modes at the tree stage, placement
+       parasitics only (core_clk 274 to 334 ps, lane_clk 170 to 190 ps in func; record clock
+       tree trials, run W); not yet routed
    * - R14
      - Every macro input needs 55 ps of hold at FF, and the stock tree clocks macros early.
      - moderate
-     - Macro clock pins hung on their channel registers' leaf; room for hold buffers; unused
-       inputs tied.
+     - Macro clock pins taken off the tree and each given its own clock buffer on the net that
+       drives their channel registers' leaf; room for hold buffers; unused inputs tied.
      - the flow's hold repair at both corners (met with 10 ps to spare after the tree and after
        global routing, record full pass 1); hold at FF in the whole sign-off run
    * - R15
      - scan_clk entering far from the core root misses hold between domains in shift.
      - moderate
-     - scan_clk beside core_clk, one balanced spine to the three root muxes, no chain across
-       domains.
+     - scan_clk beside core_clk, a spine of clock buffers to the three root muxes, no chain
+       across domains. The spine's chains are not matched in delay: with no chain across a
+       domain no shift path runs between two roots, and matching the core root's chain to the
+       lane root's, about 97 ps slower in run W, would put core_clk near 440 ps in shift
+       (record clock tree trials).
      - shift-mode timing in the whole sign-off run; ``make scan-sim`` through every chain of the
        whole block (16 chains pass on the clock tree's database, record full pass 1)
    * - R16
