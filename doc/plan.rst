@@ -153,9 +153,10 @@ and carry a 10% derate. Their pins are on M4 at the left edge, so they are mirro
 rotated.
 
 Every macro input needs 50 ps of hold in its typical view (55 ps with the derate), more than a
-register's clock-to-Q at FF. Each macro's clock pin is therefore hung on the leaf of its own
-channel registers after the clock tree is built, the channels leave room for hold buffers, and
-unused inputs are tied.
+register's clock-to-Q at FF. Each macro's clock pin is therefore taken off the tree before it is
+built and then given a clock buffer of its own at the pin, on the net that drives the leaf of its
+own channel registers, so that it is clocked with them; the channels leave room for hold buffers,
+and unused inputs are tied.
 
 Clocks
 ------
@@ -176,8 +177,10 @@ uncertainty is 8 ps on every clock; fclk has 8 ps each way, since the PLL's jitt
 the data and the forwarded clock.
 
 Each domain's root has a ``dsc_clock_mux`` that selects scan_clk when ``test_mode`` is 1. The
-scan_clk pin sits beside core_clk at the west centre and reaches the three root muxes over one
-balanced spine. Clock gates are ``dsc_clock_gate`` wrappers with the test enable on ``scan_en``,
+scan_clk pin sits beside core_clk at the west centre and reaches the three root muxes over a
+spine of clock buffers, one chain from the pin to each mux. The chains are not matched in delay:
+no scan chain crosses a domain, so in shift no path runs between two roots, and each root gets
+scan_clk as early as its distance allows. Clock gates are ``dsc_clock_gate`` wrappers with the test enable on ``scan_en``,
 placed where an enable holds for many cycles: the ring's staging registers and the lane logic
 ahead of the output registers between frames. The lane output registers and the forwarded clocks
 are never gated. Each gate's enable is forced on while its domain's reset is asserted.
@@ -270,6 +273,21 @@ The core_clk tree is built from LVT or SLVT buffers named in the flow, routed on
 non-default rule, with clock gates cloned down to the leaf clusters. From the west-centre pin to
 the far corners (about 270 um) its insertion budget is 40 ps for the root mux, 35 ps for a gate,
 190 ps of trunk and 80 ps for two leaf levels, within the 350 ps target and 80 ps of skew.
+
+As built (``flow/backend.mk``, ``flow/cts_pre.tcl``, ``flow/cts_post.tcl``), the tree builder gets
+SLVT buffers (BUFx4, BUFx8, BUFx12f) with a BUFx16f at the root; the flops stay LVT. Before it
+runs, the macro clock pins and both clock gates come off the tree. After it:
+
+- each macro clock pin gets a BUFx16f in SLVT at the pin, on the net that drives the leaf buffer of
+  most of its channel registers, so the pin's 25 fF stays off that leaf;
+- each clock gate is copied once for every tree net that drives the leaves nearest its registers,
+  at most 12 registers a copy (ICGx4 in SLVT), clocked from that net, so a gated register is one
+  gate delay after the net as the leaves' registers are one buffer delay after it. The tree
+  builder otherwise clocks a gate's registers a whole subtree early (55 ps in full pass 1);
+- each lane's data registers and its forwarded-clock chain go on one leaf buffer of their own;
+- the scan_clk spine replaces the signal buffers that placement repair put on scan_clk.
+
+``runs/2026-12-24-clock-tree-trials.rst`` holds the trials that chose these settings.
 
 Budgets at the ports
 --------------------

@@ -1,8 +1,10 @@
 # ORFS settings of dsc_encoder from the clock tree on, included by config.mk
 
 # Clock tree
-# Clock buffers are named in LVT, since the first threshold voltage of the synthesis list only sets the flops.
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# Clock buffers are named in SLVT, with a BUFx16f at the root; the first threshold voltage of the synthesis
+# list sets only the flops (LVT). CTS_ARGS stands in for the stock arguments, so they are repeated here.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+	-buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} -root_buf BUFx16f_ASAP7_75t_SL
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 # Port budgets count from the clock arrival once the tree exists, so the stock repair after the tree is

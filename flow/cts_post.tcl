@@ -50,10 +50,19 @@ proc clock_below {net root_name} {
   return 0
 }
 
-# Macro clock pins onto their channel registers' leaf, counting only registers of the pin's own clock.
-# Where that leaf's buffer sits more than 25 um from the pin, a copy of it is placed at the pin instead,
-# to keep the long wire and the pin's load off the registers' leaf. The copy hangs on the same parent.
-set macro_reach [expr {25 * $dbu}]
+# The input net of a leaf's buffer: the tree one level up
+proc clock_parent {leaf} {
+  set driver [clock_driver $leaf]
+  if {$driver eq ""} {
+    error "clock tree: [$leaf getName] has no driver"
+  }
+  return [[[$driver getInst] findITerm A] getNet]
+}
+
+# A clock driver of its own for each macro clock pin: a BUFx16f in SLVT on the input net of the leaf that
+# most of the pin's channel registers hang on, placed at the pin. The buffer stands level with the leaf's
+# own buffer, and the pin's 25 fF stays off the registers' leaf. Only registers of the pin's own clock count.
+set macro_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 foreach entry $::cts_macro_clocks {
   lassign $entry inst_name clock_name root_name registers
   set own {}
@@ -65,23 +74,111 @@ foreach entry $::cts_macro_clocks {
   if {![llength $own]} {
     error "clock tree: no register at the inputs of $inst_name/$clock_name is clocked from $root_name"
   }
-  set leaf [clock_common_leaf $block $own]
+  set parent [clock_parent [clock_common_leaf $block $own]]
   set clock_pin [[$block findInst $inst_name] findITerm $clock_name]
   lassign [$clock_pin getAvgXY] found pin_x pin_y
-  set model [[clock_driver $leaf] getInst]
-  lassign [$model getLocation] model_x model_y
-  if {[string match BUF* [[$model getMaster] getName]]
-      && abs($model_x - $pin_x) + abs($model_y - $pin_y) > $macro_reach} {
-    set copy [odb::dbInst_create $block [$model getMaster] "macro_leaf_[$model getId]_[$clock_pin getId]"]
-    $copy setLocation $pin_x $pin_y
-    $copy setPlacementStatus PLACED
-    [$copy findITerm A] connect [[$model findITerm A] getNet]
-    set leaf [odb::dbNet_create $block "macro_leaf_clk_[$clock_pin getId]"]
-    $leaf setSigType CLOCK
-    [$copy findITerm Y] connect $leaf
+  set driver [odb::dbInst_create $block $macro_master "macro_clock_[$clock_pin getId]"]
+  $driver setLocation $pin_x $pin_y
+  $driver setPlacementStatus PLACED
+  [$driver findITerm A] connect $parent
+  set net [odb::dbNet_create $block "macro_clock_net_[$clock_pin getId]"]
+  $net setSigType CLOCK
+  [$driver findITerm Y] connect $net
+  $clock_pin connect $net
+  puts "Clock tree: $inst_name/$clock_name driven from [$parent getName]"
+}
+
+# Clock gates on the leaf clusters
+# Each gated register joins the nearest leaf buffer of the tree below the gate's clock, and through it the
+# net that drives that buffer. The registers of each such net, 12 at most, get a copy of the gate (the first
+# keeps the gate itself), clocked from that net and placed amid them, so a gated register is clocked one gate
+# delay after the net, as the leaves' own registers are one buffer delay after it. Enable and test enable
+# are the gate's.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+set gate_cluster_size 12
+foreach entry $::cts_clock_gates {
+  lassign $entry gate_name root_name
+  set gate [$block findInst $gate_name]
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [clock_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "CLK" && [string match {[SD]*} [[[$iterm getInst] getMaster] getName]]} {
+        incr registers
+      }
+    }
+    if {$registers && [clock_below [clock_parent $net] $root_name]} {
+      lappend leaves [$driver getInst]
+    }
   }
-  $clock_pin connect $leaf
-  puts "Clock tree: $inst_name/$clock_name on [$leaf getName]"
+  if {![llength $leaves]} {
+    error "clock tree: no leaf of the tree below $root_name for $gate_name"
+  }
+  set clusters {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm getInst] eq $gate} {
+      continue
+    }
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} {
+      error "clock tree: [[$iterm getInst] getName] on [$gated_net getName] is not a register clock pin"
+    }
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    dict lappend clusters [[clock_parent [[$best findITerm Y] getNet]] getName] $iterm
+  }
+  set copies 0
+  foreach parent_name [lsort [dict keys $clusters]] {
+    set members [dict get $clusters $parent_name]
+    set parent [$block findNet $parent_name]
+    for {set first 0} {$first < [llength $members]} {incr first $gate_cluster_size} {
+      set part [lrange $members $first [expr {$first + $gate_cluster_size - 1}]]
+      if {$copies == 0} {
+        set copy $gate
+        $copy swapMaster $gate_master
+        set net $gated_net
+      } else {
+        set copy [odb::dbInst_create $block $gate_master "${gate_name}_leaf_$copies"]
+        foreach pin {ENA SE} {
+          [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block "[$gated_net getName]_leaf_$copies"]
+        $net setSigType CLOCK
+        [$copy findITerm GCLK] connect $net
+      }
+      [$copy findITerm CLK] connect $parent
+      set x 0
+      set y 0
+      foreach iterm $part {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
+        if {$copies > 0} {
+          $iterm disconnect
+          $iterm connect $net
+        }
+      }
+      $copy setLocation [expr {$x / [llength $part]}] [expr {$y / [llength $part]}]
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+  }
+  puts "Clock tree: $gate_name in $copies copies on the leaves of [$gated_net getName]'s registers"
 }
 
 # Lane leaves
@@ -175,6 +272,91 @@ foreach inst [lsort -unique $lane_cells] {
   $inst setDoNotTouch 1
 }
 
+# The scan_clk spine
+# Repair buffered scan_clk as a signal net from its pin to the three root muxes, which the tree builder has by
+# now moved to the centres of their trees. Those buffers go. Each mux then gets a chain of its own from the
+# pin: a BUFx16f in SLVT there and one more every 90 um along x, then y, so that each mux gets scan_clk with
+# the least delay that its distance allows. The chains are not matched in delay: no scan chain crosses a
+# domain, so in shift no path runs between two roots. The spine is routed as a clock, with the tree's rule,
+# and keeps its cells.
+set spine_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set spine_step [expr {90 * $dbu}]
+set scan_port [$block findBTerm scan_clk]
+set scan_net [$scan_port getNet]
+set mux_pins {}
+set old_buffers {}
+set pending [list $scan_net]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match *_clock_mux.u_mux [$inst getName]]} {
+      lappend mux_pins $iterm
+    } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend old_buffers $inst
+      lappend pending [[$inst findITerm Y] getNet]
+    } else {
+      error "clock tree: scan_clk reaches [$inst getName], which is neither a buffer nor a root mux"
+    }
+  }
+}
+if {[llength $mux_pins] != 3} {
+  error "clock tree: scan_clk reaches [llength $mux_pins] root muxes, not 3"
+}
+foreach inst $old_buffers {
+  set net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+set pin_box [lindex [$scan_port getBPins] 0]
+set pin_box [$pin_box getBBox]
+set start_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set start_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+proc spine_buffer {block master name x y input} {
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  lappend ::spine_cells $inst
+  lappend ::spine_nets $net
+  return $net
+}
+set ::spine_cells {}
+set ::spine_nets {}
+foreach mux_pin $mux_pins {
+  set mux [$mux_pin getInst]
+  lassign [$mux getLocation] mux_x mux_y
+  set dx [expr {$mux_x - $start_x}]
+  set dy [expr {$mux_y - $start_y}]
+  set length [expr {abs($dx) + abs($dy)}]
+  set stages [expr {int($length / $spine_step)}]
+  set net [spine_buffer $block $spine_master "scan_spine_[$mux getId]_0" $start_x $start_y $scan_net]
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    # along x first, then y
+    set along [expr {$stage * $spine_step}]
+    if {$along <= abs($dx)} {
+      set x [expr {$start_x + ($dx < 0 ? -$along : $along)}]
+      set y $start_y
+    } else {
+      set x $mux_x
+      set y [expr {$start_y + ($dy < 0 ? -1 : 1) * ($along - abs($dx))}]
+    }
+    set net [spine_buffer $block $spine_master "scan_spine_[$mux getId]_$stage" $x $y $net]
+  }
+  $mux_pin connect $net
+  puts "Clock tree: scan_clk to [$mux getName] over [expr {$stages + 1}] buffers"
+}
+foreach inst $::spine_cells {
+  $inst setDoNotTouch 1
+}
+
 # Leaf nets left without loads
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -191,6 +373,10 @@ source [file join [file dirname [info script]] global_connect.tcl]
 # Double width and spacing on every clock net
 create_ndr -name clock_double -width {M2:M7 *2} -spacing {M2:M7 *2}
 assign_ndr -ndr clock_double -all_clocks
+foreach net $::spine_nets {
+  assign_ndr -ndr clock_double -net [$net getName]
+  $net setDoNotTouch 1
+}
 
 # Constraints with the tree, then repair
 set ::clock_tree_built 1

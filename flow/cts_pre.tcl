@@ -71,3 +71,20 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Clock tree: [llength $::cts_macro_clocks] macro clock pins taken off the tree"
+
+# Clock gates come off the tree as well. After the tree, each is copied onto every leaf cluster of its
+# registers (cts_post.tcl), so that the gated registers are clocked at the leaves' time and not a whole
+# subtree earlier, as the tree builder leaves a gate's own branch.
+set ::cts_clock_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {[$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  lappend ::cts_clock_gates [list [$inst getName] [[$clock_pin getNet] getName]]
+  $clock_pin disconnect
+}
+puts "Clock tree: [llength $::cts_clock_gates] clock gates taken off the tree"
