@@ -370,8 +370,9 @@ foreach net [$block getNets] {
 }
 source [file join [file dirname [info script]] global_connect.tcl]
 
-# Double width and spacing on every clock net
-create_ndr -name clock_double -width {M2:M7 *2} -spacing {M2:M7 *2}
+# Double spacing on every clock net, at each layer's own width: the signal layers are RECTONLY, and a wire
+# of double width meeting a pin or a via is not a rectangle (full pass 1's routing; see flow/route_pre.tcl)
+create_ndr -name clock_double -spacing {M2:M7 *2}
 assign_ndr -ndr clock_double -all_clocks
 foreach net $::spine_nets {
   assign_ndr -ndr clock_double -net [$net getName]
