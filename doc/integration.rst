@@ -53,20 +53,21 @@ its data, edge aligned, within 35 ps of it at the pins; the adapter samples on t
 launched each bit. The port budgets of the plan chapter count from each clock's mean arrival at
 the registers, so the chip's clock at the pin may be taken as ideal to that extent.
 
-Insertion delay from the pin at SS, on the clock tree of full pass 1 (``make clock-report``,
-placement parasitics, no derate; not yet the final layout's figures):
+Insertion delay from the pin at SS (``make clock-report``, placement parasitics, no derate; not
+yet the final layout's figures). Full pass 1 built the first tree; run W built the tree that the
+flow now builds, on the same placement (records full pass 1 and clock tree trials):
 
-==========  ======  ==================  =========
-clock       mode    sinks' arrival      skew
-==========  ======  ==================  =========
-core_clk    func    321.2 to 426.8 ps   105.6 ps
-lane_clk    func    215.8 to 256.5 ps   40.7 ps
-scan_clk    shift   369.4 to 475.0 ps   105.6 ps (core_clk tree)
-scan_clk    shift   524.8 to 565.5 ps   40.7 ps (lane_clk tree)
-==========  ======  ==================  =========
+==========  ======  ==================  =========  ==================  =========
+clock       mode    full pass 1         skew       run W               skew
+==========  ======  ==================  =========  ==================  =========
+core_clk    func    321.2 to 426.8 ps   105.6 ps   274.3 to 334.3 ps   60.0 ps
+lane_clk    func    215.8 to 256.5 ps   40.7 ps    170.0 to 190.3 ps   20.3 ps
+scan_clk    shift   369.4 to 475.0 ps   105.6 ps   283.6 to 343.5 ps   60.0 ps (core_clk tree)
+scan_clk    shift   524.8 to 565.5 ps   40.7 ps    276.4 to 296.7 ps   20.3 ps (lane_clk tree)
+==========  ======  ==================  =========  ==================  =========
 
-A chip that balances its clocks to the block should take these as provisional: the core_clk
-figures miss the plan's 80 ps and 350 ps and are listed as open.
+A chip that balances its clocks to the block should take these as provisional until the routed
+block's figures replace them.
 
 Test
 ----

@@ -46,8 +46,10 @@ in wire than a buffer saves (F against G).
 
 K is what the flow now does (``flow/backend.mk``, ``flow/cts_pre.tcl``, ``flow/cts_post.tcl``),
 with the spine's nets routed as clocks under the tree's non-default rule as well. Run W took those
-committed files through the flow's own clock-tree stage (``do-cts``, 2 threads, 31.7 minutes) on
-the same placed database, timing repair included:
+files, as committed in ``59e3986``, through the flow's own clock-tree stage (``do-cts``, 2 threads,
+31.7 minutes) on the same placed database, timing repair included. The clock rule still doubled the
+wire width then; ``545e828`` later kept only its double spacing (record full pass 2), which W did not
+see:
 
 =============================  ===================  ===================
 figure                         full pass 1, tree    run W

@@ -96,3 +96,25 @@ file.
      - 109,431 markers (first iteration only)
      - 27,707 (incl. macros)
      - 2026-12-23-full-pass-1.rst
+   * - 2026-12-24
+     - clock tree trials, run W
+     - 59e3986
+     - clock tree (on full pass 1's placement)
+     - +0.05 (flow)
+     - 0.0
+     - +10.0 (flow, both corners)
+     - n/a
+     - n/a
+     - n/a
+     - 2026-12-24-clock-tree-trials.rst
+   * - 2026-12-24
+     - full pass 2
+     - e627183 (RTL), b5e5ba6 (route stage)
+     - detailed route, not converged
+     - n/a
+     - n/a
+     - n/a
+     - 0 (full pass 1's global route)
+     - see record: 9,476 markers after the third iteration
+     - 27,707 (incl. macros)
+     - 2026-12-24-full-pass-2.rst
