@@ -42,7 +42,16 @@ iteration  time     markers     of which
 =========  =======  ==========  ====================================================
 0          38 min   71,764      no Rect Only; eolKeepOut 20,430 on M2, Recheck 8,585 on M2
 1          57 min   11,552      eolKeepOut 4,242 on M2; metal spacing 1,490 on M2, 1,990 on M3
+2          45 min   9,476
+3          about    683
+           40 min
+4 to 7     2 min    96, 72, 71, 71
+           each
 =========  =======  ==========  ====================================================
+
+The run was stopped in a later iteration with 71 markers left, at the end of the session's time,
+before the router wrote its database: no routed database, GDS or routed sign-off check exists
+from it. What the 71 markers are was not read.
 
 Peak memory was 47.7 GB in the second iteration, with 24 GB of swap added to the machine's 47 GB for
 the run.

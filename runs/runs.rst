@@ -115,6 +115,6 @@ file.
      - n/a
      - n/a
      - 0 (full pass 1's global route)
-     - see record: 9,476 markers after the third iteration
+     - 71 markers after the eighth iteration
      - 27,707 (incl. macros)
      - 2026-12-24-full-pass-2.rst

@@ -15,7 +15,7 @@ through placement, the clock tree and global routing with setup and hold met in 
 two-corner view. Full pass 2 (`runs/2026-12-24-full-pass-2.rst`) detail-routed that global route:
 double-width clock wires broke the RECTONLY rule of every signal layer, so the route stage now
 keeps the clock rule's double spacing at each layer's own width (`b5e5ba6`), and the router then
-went from 71,764 markers to 9,476 in three iterations, but had not converged when the pass was
+went from 71,764 markers to 71 in eight iterations, but had not converged when the pass was
 stopped. No GDS exists yet, and sign-off's routed timing, power, IR drop, DRC and LVS have not run.
 The clock tree has since been rebuilt in the flow (SLVT buffers, clock gates copied onto the leaf
 clusters, a clock buffer of its own for each macro pin, a scan_clk spine): on full pass 1's
@@ -37,7 +37,7 @@ in `runs/runs.rst`).
 | SLVT share of standard cells | at most 32% | 11.9% | full pass 1, global route |
 | outline | rectangle, aspect at most 1.5 | 252.72 x 180.63 um core, 1.40 | full pass 1 |
 | start utilization | 56% | 56.03% | full pass 1 |
-| signal layers | M1 to M7, M8 and M9 power | routed on M2 to M7; 9,476 markers after three iterations, not converged | full pass 2, `b5e5ba6` |
+| signal layers | M1 to M7, M8 and M9 power | routed on M2 to M7; 71 markers after eight iterations, not converged | full pass 2, `b5e5ba6` |
 | static IR drop per rail | at most 3% | not judged by sign-off; the flow's own estimate reads 67.1 mV (VDD) and 71.1 mV (VSS) worst, a likely miss | full pass 1 |
 | instances | about 49,000 | 145,120 synthesized, 155,061 at global route | full pass 1 |
 
