@@ -49,9 +49,10 @@ iteration  time     markers     of which
            each
 =========  =======  ==========  ====================================================
 
-The run was stopped in a later iteration with 71 markers left, at the end of the session's time,
-before the router wrote its database: no routed database, GDS or routed sign-off check exists
-from it. What the 71 markers are was not read.
+With 71 markers left, the router went on to its "stubborn tiles" iterations. Twelve minutes into
+the eighth of those, at 47.2 GB, the process was killed by signal 9, 3 h 31 min after it started.
+The peak was 48.9 GB, counting the added swap. It had not written its database, so no routed
+database, GDS or routed sign-off check exists from this run. What the 71 markers are was not read.
 
-Peak memory was 47.7 GB in the second iteration, with 24 GB of swap added to the machine's 47 GB for
-the run.
+Peak memory was 47.7 GB in the second iteration and 48.9 GB in the last, with 24 GB of swap added
+to the machine's 47 GB for the run.

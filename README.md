@@ -15,8 +15,8 @@ through placement, the clock tree and global routing with setup and hold met in 
 two-corner view. Full pass 2 (`runs/2026-12-24-full-pass-2.rst`) detail-routed that global route:
 double-width clock wires broke the RECTONLY rule of every signal layer, so the route stage now
 keeps the clock rule's double spacing at each layer's own width (`b5e5ba6`), and the router then
-went from 71,764 markers to 71 in eight iterations, but had not converged when the pass was
-stopped. No GDS exists yet, and sign-off's routed timing, power, IR drop, DRC and LVS have not run.
+went from 71,764 markers to 71 in eight iterations. It did not converge: a later iteration was
+killed by signal 9 at 48.9 GB of memory. No GDS exists yet, and sign-off's routed timing, power, IR drop, DRC and LVS have not run.
 The clock tree has since been rebuilt in the flow (SLVT buffers, clock gates copied onto the leaf
 clusters, a clock buffer of its own for each macro pin, a scan_clk spine): on full pass 1's
 placement it meets 80 ps of skew and 350 ps of insertion delay on core_clk and lane_clk in both
@@ -55,8 +55,9 @@ also passes sign-off's structure, equiv and crossings checks, but not yet routed
 after extraction, and the cell count, three
 times the estimate (sign-off's size check passes, at 1.5 times the locked 98,000). `signoff/pending`
 lists the open items with their figures. CI takes about an hour, most of it global placement.
-Detailed routing of the block ran over 2.5 hours at 14 threads without converging and peaked at
-47.7 GB, so a 48 GB machine needs swap for it.
+Detailed routing of the block ran 3.5 hours at 14 threads without converging and was killed by
+signal 9 at a peak of 48.9 GB, even with 24 GB of swap added: it needs more memory than this
+48 GB machine gives it, or fewer threads.
 One bench run (`test=mpp`) uses an 83 MHz lane clock, below the specified 625 MHz, to make words
 wait in the word buffers.
 
