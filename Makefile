@@ -119,6 +119,29 @@ $(FLOW_BUILD)/finish.done: $(FLOW_KEYS)/finish.key
 		FLOW_CORE_AREA="$$FLOW_CORE_AREA" do-gds
 	touch $@
 
+# Hand-off views of the final database: Liberty at SS, TT and FF and the abstract LEF, the resolved SDC of
+# each mode, and copies of the GDS, netlist and SPEF
+HANDOFF_DIR = build/handoff
+HANDOFF_VIEW = VIEW_DB=$(FLOW_RESULTS)/6_final.odb VIEW_SPEF=$(FLOW_RESULTS)/6_final.spef VIEW_DIR=$(HANDOFF_DIR)
+.PHONY: all handoff
+.DEFAULT_GOAL := all
+all: handoff
+
+handoff: $(FLOW_BUILD)/finish.done
+	@mkdir -p $(HANDOFF_DIR)
+	for corner in SS TT FF; do \
+		$(HANDOFF_VIEW) VIEW_CORNER=$$corner VIEW_KIND=liberty \
+			$(OPENROAD) -exit -no_init scripts/handoff_views.tcl > $(HANDOFF_DIR)/liberty_$$corner.log 2>&1 || exit 1; \
+	done
+	for mode in func shift; do \
+		$(HANDOFF_VIEW) VIEW_CORNER=SS VIEW_KIND=sdc VIEW_MODE=$$mode \
+			$(OPENROAD) -exit -no_init scripts/handoff_views.tcl > $(HANDOFF_DIR)/sdc_$$mode.log 2>&1 || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/dsc_encoder.gds
+	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF_DIR)/dsc_encoder.v
+	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/dsc_encoder.spef
+	ls -l $(HANDOFF_DIR)
+
 # Through global placement, then the flow's own checks on the placed database
 FLOW_PLACED_GP = $(FLOW_RESULTS)/3_3_place_gp.odb
 ci-flow: $(FLOW_BUILD)/floorplan.done

@@ -81,5 +81,27 @@ are tied to 0.
 Views
 -----
 
-``make finish`` writes the final database, DEF, Verilog netlist, SDC, SPEF and GDS of the block.
-No Liberty timing view or LEF abstract is written yet.
+``make handoff`` (the default goal of ``make``) takes the final database and writes the views
+into ``build/handoff/``:
+
+=============================  ==========================================================
+File                           Contents
+=============================  ==========================================================
+``dsc_encoder_SS.lib``,        timing model at each corner, one corner per session, from
+``_TT.lib``, ``_FF.lib``       the routed block's extracted parasitics and the func SDC
+``dsc_encoder.lef``            abstract with pins and obstructions per occupied layer
+``dsc_encoder_func.sdc``,      each mode's constraints as resolved on the block
+``dsc_encoder_shift.sdc``
+``dsc_encoder.gds``,           layout, netlist without physical-only cells, parasitics
+``.v``, ``.spef``
+=============================  ==========================================================
+
+Each timing model is written with one corner loaded, since with several loaded a generated clock's
+latency and a port's clock-to-output take the slow corner's delays. The models are written with the
+ports undriven, because the timing-model writer would otherwise add the input driver's delay to
+every arc from a port, clock ports included. The chip's own input drivers then come on top at
+the top level. The clock insertion delay of each clock port is given in the model as its
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
+
+The SRAM macros have a typical view only, so every figure of a path through a macro in these models
+is an estimate.

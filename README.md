@@ -74,6 +74,7 @@ Verilator, Icarus Verilog, KLayout's Python module, and Python 3 with pytest and
 | `make ci` | the test command: regenerates the cases and compares, model checks, unit benches, the bench and mutants under `signoff`, the flow through global placement with its checks, and early sign-off |
 | `make bench` | `signoff run signoff/dsc_encoder.toml --only lock,design,bench` |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make finish` | the flow to GDS, each stage redone only when its inputs change |
+| `make` (`make handoff`) | the flow to GDS, then the hand-off views in `build/handoff/`: Liberty timing models at SS, TT and FF (written with the ports undriven), the abstract LEF, the resolved SDC of each mode, and the GDS, netlist and SPEF |
 | `make signoff` | the flow to GDS, `signoff run signoff/dsc_encoder.toml` (every check), then `make own-checks` |
 | `make own-checks` | the project's own checks on the final database, each beside a case that must fail: scan shift simulation, reset simulation, lane skew, clock report, SLVT share, outline |
 | `make cases` | writes the test cases in `tests/cases/` from the reference model |
