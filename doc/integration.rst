@@ -84,17 +84,16 @@ Views
 ``make handoff`` (the default goal of ``make``) takes the final database and writes the views
 into ``build/handoff/``:
 
-=============================  ==========================================================
-File                           Contents
-=============================  ==========================================================
-``dsc_encoder_SS.lib``,        timing model at each corner, one corner per session, from
-``_TT.lib``, ``_FF.lib``       the routed block's extracted parasitics and the func SDC
-``dsc_encoder.lef``            abstract with pins and obstructions per occupied layer
-``dsc_encoder_func.sdc``,      each mode's constraints as resolved on the block
-``dsc_encoder_shift.sdc``
-``dsc_encoder.gds``,           layout, netlist without physical-only cells, parasitics
-``.v``, ``.spef``
-=============================  ==========================================================
+====================================================  ================================================
+File                                                  Contents
+====================================================  ================================================
+``dsc_encoder_SS.lib``, ``_TT.lib``, ``_FF.lib``      timing model at each corner, from the routed
+                                                      block's parasitics and the func SDC
+``dsc_encoder.lef``                                   abstract with pins and the occupied layers
+``dsc_encoder_func.sdc``, ``dsc_encoder_shift.sdc``   each mode's constraints as resolved on the block
+``dsc_encoder.gds``, ``.v``, ``.spef``                layout, netlist without physical-only cells,
+                                                      and parasitics
+====================================================  ================================================
 
 Each timing model is written with one corner loaded, since with several loaded a generated clock's
 latency and a port's clock-to-output take the slow corner's delays. The models are written with the
