@@ -50,9 +50,14 @@ iteration  time     markers     of which
 =========  =======  ==========  ====================================================
 
 With 71 markers left, the router went on to its "stubborn tiles" iterations. Twelve minutes into
-the eighth of those, at 47.2 GB, the process was killed by signal 9, 3 h 31 min after it started.
-The peak was 48.9 GB, counting the added swap. It had not written its database, so no routed
-database, GDS or routed sign-off check exists from this run. What the 71 markers are was not read.
+the eighth of those, 3 h 31 min after it started, the kernel's out-of-memory killer ended it. The
+kernel log of that moment reads::
 
-Peak memory was 47.7 GB in the second iteration and 48.9 GB in the last, with 24 GB of swap added
-to the machine's 47 GB for the run.
+    Free swap  = 0kB
+    Total swap = 25165820kB
+    Out of memory: Killed process 13211 (openroad.bin) total-vm:75146800kB, anon-rss:48845976kB
+
+So the router held 48.8 GB in memory and had filled the 24 GB of swap added to the machine's 47 GB
+for the run, about 72 GB in all. The 48.9 GB that the router printed as its peak counts only what
+stayed in memory. It had not written its database, so no routed database, GDS or routed sign-off
+check exists from this run. What the 71 markers are was not read.
