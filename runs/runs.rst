@@ -118,3 +118,14 @@ file.
      - 71 markers after the eighth iteration
      - 27,707 (incl. macros)
      - 2026-12-24-full-pass-2.rst
+   * - 2026-12-24
+     - full pass 3
+     - e627183 (RTL), 12605f0 (flow)
+     - GDS, whole sign-off by groups
+     - -7.3 (sign-off, func SS)
+     - -0.068
+     - -57.6 (shift FF; func passes)
+     - 0
+     - 50 router markers, 5 counted by sign-off; 144 M6.W.2 in 99 of 494 windows
+     - 19,530 (sign-off's cell area)
+     - 2026-12-24-full-pass-3.rst

@@ -6,58 +6,56 @@ three-pixel group a cycle (2.4 Gpixel/s), and sends each slice's stream over its
 source-synchronous lanes. Parameters arrive over an 8-bit register ring. The block holds 14 SRAM
 macros and is signed off in two modes, `func` and `shift`, at SS and FF.
 
-![placed layout](runs/2026-12-23-place-2.png)
+![routed layout, full pass 3](runs/2026-12-24-full-pass-3.png)
 
 The block is **not signed off**. The RTL, its reference model and testbench, the constraints of
 both modes and the flow are in place, and the RTL and outline are frozen at `e627183`
-(doc/plan.rst, RTL freeze). Full pass 1 (`runs/2026-12-23-full-pass-1.rst`) took the whole block
-through placement, the clock tree and global routing with setup and hold met in the flow's own
-two-corner view. Full pass 2 (`runs/2026-12-24-full-pass-2.rst`) detail-routed that global route:
-double-width clock wires broke the RECTONLY rule of every signal layer, so the route stage now
-keeps the clock rule's double spacing at each layer's own width (`b5e5ba6`), and the router then
-went from 71,764 markers to 71 in eight iterations. It did not converge: a later iteration was
-killed by signal 9 at 48.9 GB of memory. No GDS exists yet, and sign-off's routed timing, power, IR drop, DRC and LVS have not run.
-The clock tree has since been rebuilt in the flow (SLVT buffers, clock gates copied onto the leaf
-clusters, a clock buffer of its own for each macro pin, a scan_clk spine): on full pass 1's
-placement it meets 80 ps of skew and 350 ps of insertion delay on core_clk and lane_clk in both
-modes at the tree stage (`runs/2026-12-24-clock-tree-trials.rst`, run W at `59e3986`), not yet
-routed. The figures below come from the runs named in the last column (records in `runs/`, table
-in `runs/runs.rst`).
+(doc/plan.rst, RTL freeze). Full pass 3 (`runs/2026-12-24-full-pass-3.rst`) took the block through
+the rebuilt clock tree, routing and GDS with the flow of `12605f0`, and sign-off then ran every
+check on the final database, in six groups side by side rather than as one `make signoff` run.
+The function, logic, gate-level simulation, placement, grid, macros, power, parasitics, corners,
+constraints and SDC checks pass, as do all twelve of the project's own checks. Setup misses by
+7.3 ps, and hold in shift mode by 79 ps. The clock slew, the electrical checks, IR drop (16.8%
+against 3%), DRC (M6 width at the grid's via stacks) and LVS (two routing shorts) fail, and five
+routing markers stay open. Their causes are worked out in the record, and each is listed in
+`signoff/pending`. Every figure below names the run it comes from (records in `runs/`, table in
+`runs/runs.rst`). Pass 3's figures are from sign-off and the own checks on its final database, at
+commit `12605f0` for the flow.
 
 | target (SS, 0.63 V, 100 C unless stated) | specification | measured | run, commit |
 |---|---|---|---|
 | pixel rate, workload frame | 2,400 Mpixel/s | 2,400 | bench `test=workload`, `5c96027` |
-| core_clk setup, 1.25 ns, 30 ps uncertainty, 5% OCV | slack >= 0 | +0.014 ps at global route (flow's estimate, both corners) | full pass 1 |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +10.0 ps at global route (flow's estimate) | full pass 1 |
-| routed timing, every mode and corner | slack >= 0 | not measured: routing not converged | full pass 2 |
-| core_clk skew, insertion delay | 80 ps, 350 ps | 101.9 ps, 405.1 ps (func, extracted); 475.0 ps in shift (clock tree). Tree as now built, tree stage: 60.0 ps, 334.3 ps func, 343.5 ps shift | full pass 1; run W, `59e3986` |
-| lane_clk skew, insertion delay | 80 ps, 350 ps | 38.9 ps, 233.8 ps (func, extracted); 565.5 ps in shift (clock tree). Tree as now built, tree stage: 20.3 ps, 190.3 ps func, 296.7 ps shift | full pass 1; run W, `59e3986` |
-| lane data to fclk[k] at the pins, SS and FF | within ±35 ps | -24.6 to +6.7 ps at SS, -10.8 to +11.5 ps at FF (own script, extracted dirty routing) | full pass 1 |
-| scan chains | 16, shift through | 16 of 16 pass the shift simulation | full pass 1, clock tree |
-| SLVT share of standard cells | at most 32% | 11.9% | full pass 1, global route |
-| outline | rectangle, aspect at most 1.5 | 252.72 x 180.63 um core, 1.40 | full pass 1 |
-| start utilization | 56% | 56.03% | full pass 1 |
-| signal layers | M1 to M7, M8 and M9 power | routed on M2 to M7; 71 markers after eight iterations, not converged | full pass 2, `b5e5ba6` |
-| static IR drop per rail | at most 3% | not judged by sign-off; the flow's own estimate reads 67.1 mV (VDD) and 71.1 mV (VSS) worst, a likely miss | full pass 1 |
-| instances | about 49,000 | 145,120 synthesized, 155,061 at global route | full pass 1 |
-
+| core_clk setup, 1.25 ns, 30 ps uncertainty, 5% OCV | slack >= 0 | -7.3 ps at SS (23 of 27,044 endpoints, func) | full pass 3, sign-off |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | func met; shift -79.1 ps at SS, -57.6 ps at FF (ring_clk to core_clk) | full pass 3, sign-off |
+| core_clk skew, insertion delay | 80 ps, 350 ps | 54.6 ps; 316.6 ps func, 337.9 ps shift | full pass 3, own clock report |
+| lane_clk skew, insertion delay | 80 ps, 350 ps | 20.7 ps; 176.6 ps func, 281.3 ps shift | full pass 3, own clock report |
+| lane data to fclk[k] at the pins, SS and FF | within ±35 ps | -22.3 to +5.6 ps at SS, -9.0 to +9.3 ps at FF | full pass 3, own script |
+| scan chains | 16, shift through | 16 of 16 pass the shift simulation | full pass 3 |
+| SLVT share of standard cells | at most 32% | 13.5% | full pass 3 |
+| outline | rectangle, aspect at most 1.5 | 252.72 x 180.63 um core, 1.40 | full pass 3 |
+| start utilization | 56% | 56.03% | full pass 3 |
+| signal layers | M1 to M7, M8 and M9 power | M2 to M7; 50 router markers, 5 by sign-off's count, 2 of them shorts | full pass 3 |
+| static IR drop per rail | at most 3% | 16.77% VDD, 13.49% VSS, worst at the SRAM macros | full pass 3, sign-off |
+| power at SS | (no target) | 121.0 mW | full pass 3, sign-off |
+| DRC, LVS | clean | 144 M6.W.2 markers in 99 of 494 windows; LVS sees the two shorts | full pass 3, sign-off |
+| instances | about 49,000 | 145,120 synthesized, 154,586 cells routed | full pass 3 |
 What is closed: the function (the bench's twelve runs pass against the bit-exact model, including
 each reset alone and together, commits, stalls and the rate-buffer limits), the pixel rate,
 mutants (29 of 30 and 20 of 20 caught; the one survivor is reasoned, not proved, to change no output),
-coverage (99.4% of lines and 96.9% of branches; design, bench, coverage and mutants pass again under
-`signoff --only function` at `51c975d`), the four-state
-reset simulation, and on the global-route database sign-off's size, structure, equiv, gatesim
-(24 of 24), crossings, placement and macros checks, the scan shift simulation, the outline, start
-utilization and the SLVT share. What is open: detailed routing and everything judged on a routed
-block (timing in both modes at SS and FF, electrical, parasitics, power, IR drop, DRC, LVS), the
-clock trees' skew and insertion delay (met at the tree stage by the rebuilt tree, whose database
-also passes sign-off's structure, equiv and crossings checks, but not yet routed), the lane window
-after extraction, and the cell count, three
-times the estimate (sign-off's size check passes, at 1.5 times the locked 98,000). `signoff/pending`
-lists the open items with their figures. CI takes about an hour, most of it global placement.
-Detailed routing of the block ran 3.5 hours at 14 threads without converging and was killed by
-signal 9 at a peak of 48.9 GB, even with 24 GB of swap added: it needs more memory than this
-48 GB machine gives it, or fewer threads.
+coverage (99.4% of lines and 96.9% of branches, `signoff --only function` at `51c975d`), and on the
+routed block sign-off's size, rtl, structure, equiv, crossings, gatesim (24 of 24), placement, grid,
+macros, power, parasitics, corners, constrained, exceptions and sdc checks, and the project's scan,
+reset, lane-window, clock, SLVT and outline checks. What is open, with the fix that each needs
+(the record gives the reasoning): hold in shift (match the scan_clk spine to the ring_clk root),
+setup by 7.3 ps, slew at the clock muxes' select inputs and at the clock-gate copies (buffers in the
+clock-tree stage and at `test_mode`), unbuffered scan ports, IR drop at the SRAM macros and the M6
+width at the via stacks (both in the power grid), and the five routing markers. These need a new
+floorplan and a pass of about five hours. The goals and record checks were not judged, since the
+project group ran apart from the bench. The cell count is three times the estimate (sign-off's
+size check passes, at 1.5 times the locked 98,000). CI takes about 46 minutes, most of it global
+placement. Detailed routing takes 2.6 hours at 14 threads and up to 47.5 GB of memory, so the
+flow stops it after eight iterations on this 48 GB machine. The hand-off views (`make handoff`)
+were not written from pass 3's database.
 One bench run (`test=mpp`) uses an 83 MHz lane clock, below the specified 625 MHz, to make words
 wait in the word buffers.
 
