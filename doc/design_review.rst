@@ -111,14 +111,17 @@ that covers it. Bench runs are named as in ``design.json``; ``flow`` runs are re
        The tree as now built (SLVT buffers, gate copies on the leaf clusters, own macro drivers,
        a scan_clk spine) passes the same report in both modes at the tree stage, placement
        parasitics only (core_clk 274 to 334 ps, lane_clk 170 to 190 ps in func; record clock
-       tree trials, run W); not yet routed
+       tree trials, run W). Routed and extracted in full pass 3, the same report passes in both
+       modes: core_clk 262 to 317 ps in func and 283 to 338 ps in shift, 54.6 ps of skew;
+       lane_clk 20.7 ps of skew, at most 281 ps
    * - R14
      - Every macro input needs 55 ps of hold at FF, and the stock tree clocks macros early.
      - moderate
      - Macro clock pins taken off the tree and each given its own clock buffer on the net that
        drives their channel registers' leaf; room for hold buffers; unused inputs tied.
      - the flow's hold repair at both corners (met with 10 ps to spare after the tree and after
-       global routing, record full pass 1); hold at FF in the whole sign-off run
+       global routing, record full pass 1); sign-off's hold in func at SS, TT and FF passes on
+       the routed block (record full pass 3)
    * - R15
      - scan_clk entering far from the core root misses hold between domains in shift.
      - moderate
@@ -127,8 +130,13 @@ that covers it. Bench runs are named as in ``design.json``; ``flow`` runs are re
        domain no shift path runs between two roots, and matching the core root's chain to the
        lane root's, about 97 ps slower in run W, would put core_clk near 440 ps in shift
        (record clock tree trials).
-     - shift-mode timing in the whole sign-off run; ``make scan-sim`` through every chain of the
-       whole block (16 chains pass on the clock tree's database, record full pass 1)
+     - shift-mode timing in sign-off; ``make scan-sim`` through every chain (16 chains pass on
+       the final database, record full pass 3). The reasoning for an unmatched spine did not
+       hold: sign-off times the functional ring_clk to core_clk paths in shift too, and the
+       synchronizers' first stages, which are no scan flops, capture there. In full pass 3
+       those paths miss hold by up to 79 ps at SS, since the ring_clk leaves are 137 ps ahead
+       of the core_clk leaves. Open: the chain to the ring_clk root is to be matched to the
+       core_clk root's
    * - R16
      - "One more group after ready falls" contradicts valid/ready.
      - moderate

@@ -178,9 +178,12 @@ the data and the forwarded clock.
 
 Each domain's root has a ``dsc_clock_mux`` that selects scan_clk when ``test_mode`` is 1. The
 scan_clk pin sits beside core_clk at the west centre and reaches the three root muxes over a
-spine of clock buffers, one chain from the pin to each mux. The chains are not matched in delay:
-no scan chain crosses a domain, so in shift no path runs between two roots, and each root gets
-scan_clk as early as its distance allows. Clock gates are ``dsc_clock_gate`` wrappers with the test enable on ``scan_en``,
+spine of clock buffers, one chain from the pin to each mux. The chains are not matched in delay
+as built, on the reasoning that no scan chain crosses a domain. That reasoning does not hold:
+in shift the functional paths from ring_clk to core_clk are timed as well, and the first stage of
+each synchronizer is no scan flop and captures. Full pass 3 missed hold on them by up to 79 ps, so
+the chain to the ring_clk root must be matched to the core_clk root's (the record of full pass 3).
+Clock gates are ``dsc_clock_gate`` wrappers with the test enable on ``scan_en``,
 placed where an enable holds for many cycles: the ring's staging registers and the lane logic
 ahead of the output registers between frames. The lane output registers and the forwarded clocks
 are never gated. Each gate's enable is forced on while its domain's reset is asserted.
