@@ -53,21 +53,22 @@ its data, edge aligned, within 35 ps of it at the pins; the adapter samples on t
 launched each bit. The port budgets of the plan chapter count from each clock's mean arrival at
 the registers, so the chip's clock at the pin may be taken as ideal to that extent.
 
-Insertion delay from the pin at SS (``make clock-report``, placement parasitics, no derate; not
-yet the final layout's figures). Full pass 1 built the first tree; run W built the tree that the
-flow now builds, on the same placement (records full pass 1 and clock tree trials):
+Insertion delay from the pin at SS on the routed and extracted block (``make clock-report``, no
+derate; record full pass 3). ``ring_clk`` has no insertion limit and is not in the report; its
+leaves sit about 190 ps from scan_clk in shift in this pass (sign-off's worst hold path).
 
-==========  ======  ==================  =========  ==================  =========
-clock       mode    full pass 1         skew       run W               skew
-==========  ======  ==================  =========  ==================  =========
-core_clk    func    321.2 to 426.8 ps   105.6 ps   274.3 to 334.3 ps   60.0 ps
-lane_clk    func    215.8 to 256.5 ps   40.7 ps    170.0 to 190.3 ps   20.3 ps
-scan_clk    shift   369.4 to 475.0 ps   105.6 ps   283.6 to 343.5 ps   60.0 ps (core_clk tree)
-scan_clk    shift   524.8 to 565.5 ps   40.7 ps    276.4 to 296.7 ps   20.3 ps (lane_clk tree)
-==========  ======  ==================  =========  ==================  =========
+==========  ======  ==================  =========
+clock       mode    insertion           skew
+==========  ======  ==================  =========
+core_clk    func    262.0 to 316.6 ps   54.6 ps
+lane_clk    func    155.9 to 176.6 ps   20.7 ps
+scan_clk    shift   283.3 to 337.9 ps   54.6 ps (core_clk tree)
+scan_clk    shift   260.6 to 281.3 ps   20.7 ps (lane_clk tree)
+==========  ======  ==================  =========
 
-A chip that balances its clocks to the block should take these as provisional until the routed
-block's figures replace them.
+The Liberty models of the hand-off views give the same insertion as each clock port's
+``min_clock_tree_path`` and ``max_clock_tree_path``. A new pass will change these figures, since
+the scan_clk chain to the ring_clk root is still to be matched (the plan's clocking section).
 
 Test
 ----
