@@ -119,6 +119,18 @@ $(FLOW_BUILD)/finish.done: $(FLOW_KEYS)/finish.key
 		FLOW_CORE_AREA="$$FLOW_CORE_AREA" do-gds
 	touch $@
 
+# ECO of the router's last markers, on a copy of the routed database in its own work folder. Not yet a
+# stage of the flow: its first run stopped with DRT-1231 (record full pass 3).
+ECO_WORK = $(abspath build/eco)
+ECO_RESULTS = $(ECO_WORK)/results/asap7/dsc_encoder/base
+.PHONY: eco-route
+eco-route: $(FLOW_BUILD)/route.done
+	mkdir -p $(ECO_RESULTS) $(ECO_WORK)/logs/asap7/dsc_encoder/base $(ECO_WORK)/reports/asap7/dsc_encoder/base
+	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/
+	. $(FLOW_BUILD)/core_size.env && $(ORFS) WORK_HOME=$(ECO_WORK) FLOW_DIE_AREA="$$FLOW_DIE_AREA" \
+		FLOW_CORE_AREA="$$FLOW_CORE_AREA" run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		ECO_DRC_REPORT=$(FLOW_WORK)/reports/asap7/dsc_encoder/base/5_route_drc.rpt ECO_END_ITERATION=8
+
 # Hand-off views of the final database: Liberty at SS, TT and FF and the abstract LEF, the resolved SDC of
 # each mode, and copies of the GDS, netlist and SPEF
 HANDOFF_DIR = build/handoff

@@ -66,8 +66,10 @@ scan_clk    shift   283.3 to 337.9 ps   54.6 ps (core_clk tree)
 scan_clk    shift   260.6 to 281.3 ps   20.7 ps (lane_clk tree)
 ==========  ======  ==================  =========
 
-The Liberty models of the hand-off views give the same insertion as each clock port's
-``min_clock_tree_path`` and ``max_clock_tree_path``. A new pass will change these figures, since
+The Liberty models of the hand-off views carry each clock port's insertion as its
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. For core_clk these read 215.8 and 227.7 ps
+at SS in full pass 3's models, below the clock report's 262.0 to 316.6 ps. The difference has not
+been explained yet, so a chip should balance to the clock report's figures until it is. A new pass will change these figures, since
 the scan_clk chain to the ring_clk root is still to be matched (the plan's clocking section).
 
 Test

@@ -124,8 +124,24 @@ M8 straps, and at x positions of M5 straps, so they stand at the M5-to-M8 via st
 there as tall as the 1.6 um strap would break the 640 nm limit. This is inferred from the markers'
 places; the shapes in the GDS were not looked at. It is a power-grid change either way.
 
-What was not done: the grid, clock-tree, scan-port and spine fixes above need a new floorplan and
-a new pass. An ECO of the routing markers (``flow/eco_route.tcl``: clock rule at default spacing on
-M2 and M3, the wires of the 52 nets named in the markers removed, detailed routing again) was tried
-on a copy of the routed database and is recorded in ``runs/runs.rst``. Hand-off views were not
-written from this database.
+ECO of the routing markers
+--------------------------
+
+``flow/eco_route.tcl`` (``make eco-route``, on a copy of the routed database) sets the clock rule
+to the layer's own spacing on M2 and M3, removes the wires of the 52 nets that the router's report
+names, and routes again. Its first run, at 8 threads, stopped 40 minutes into the router's first
+iteration, at 191 markers::
+
+    [ERROR DRT-1231] Pin u_param_regs.params\[303\]$_DFF_P_/SE does not have access point
+
+That pin's net was not among those rerouted. The next try is to remove the wires of the nets that
+DRT-1231 names as well and run again. No database was written, so pass 3's figures stand.
+
+What was not done
+-----------------
+
+The grid, clock-tree, scan-port and spine fixes above need a new floorplan and a new pass. The
+hand-off views (``make handoff``) were written from this database; their timing models give core_clk
+an insertion of 215.8 to 227.7 ps at SS, below the clock report's 262.0 to 316.6 ps, which is not
+yet explained. ``make signoff`` as one run, with ``--record``, has not been run: the groups ran
+apart, so the goals and record checks had no bench figures to read.

@@ -55,7 +55,8 @@ project group ran apart from the bench. The cell count is three times the estima
 size check passes, at 1.5 times the locked 98,000). CI takes about 46 minutes, most of it global
 placement. Detailed routing takes 2.6 hours at 14 threads and up to 47.5 GB of memory, so the
 flow stops it after eight iterations on this 48 GB machine. The hand-off views (`make handoff`)
-were not written from pass 3's database.
+were written from pass 3's database; their clock insertion reads below the clock report's, which
+is not yet explained (doc/integration.rst).
 One bench run (`test=mpp`) uses an 83 MHz lane clock, below the specified 625 MHz, to make words
 wait in the word buffers.
 
