@@ -34,8 +34,9 @@ PLACE_INPUTS = $(FLOW_KEYS)/floorplan.key flow/config.mk flow/scan_stitch.tcl fl
 	flow/place_repair.tcl
 CTS_INPUTS = $(FLOW_KEYS)/place.key flow/config.mk flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl $(wildcard constraints/*.sdc)
 GRT_INPUTS = $(FLOW_KEYS)/cts.key flow/backend.mk
-# Detailed routing stops after this many iterations; a trial pass may take fewer than the stock 64
-ROUTE_END_ITERATION ?= 64
+# Detailed routing stops after eight iterations. Full pass 2 had levelled out at 71 markers by the sixth,
+# and the stock iterations after the eighth filled 48 GB and 24 GB of swap; the leftovers go to the ECO.
+ROUTE_END_ITERATION ?= 8
 ROUTE_INPUTS = $(FLOW_KEYS)/grt.key flow/backend.mk flow/route_pre.tcl flow/lane_trim.tcl \
 	end_iteration=$(ROUTE_END_ITERATION)
 FINISH_INPUTS = $(FLOW_KEYS)/route.key flow/backend.mk flow/final_pre.tcl
