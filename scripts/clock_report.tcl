@@ -8,17 +8,8 @@ set skew_limit [expr {[info exists ::env(CLOCK_SKEW_LIMIT_PS)] ? $::env(CLOCK_SK
 set insertion_limit [expr {[info exists ::env(CLOCK_INSERTION_LIMIT_PS)] ? $::env(CLOCK_INSERTION_LIMIT_PS) : 350}]
 
 # SS libraries only
-set library_dir /opt/orfs/flow/platforms/asap7/lib/NLDM
-# The platform's own release of each group, as the flow reads them
-foreach vt {LVT RVT SLVT} {
-  foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-    read_liberty $library_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_$release.lib.gz
-  }
-  read_liberty $library_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-}
-foreach macro {fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64} {
-  read_liberty $library_dir/$macro.lib
-}
+source [file join [file dirname [info script]] corner_libraries.tcl]
+read_corner_libraries SS
 read_db $database
 
 set ::clock_tree_built 1

@@ -10,16 +10,8 @@ set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
 
 # One corner a session, since a generated clock's latency and a port's clock-to-output mix corners when
 # several are loaded
-set library_dir /opt/orfs/flow/platforms/asap7/lib/NLDM
-foreach vt {LVT RVT SLVT} {
-  foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-    read_liberty $library_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release.lib.gz
-  }
-  read_liberty $library_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-}
-foreach macro {fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64} {
-  read_liberty $library_dir/$macro.lib
-}
+source [file join [file dirname [info script]] corner_libraries.tcl]
+read_corner_libraries $corner
 read_db $database
 
 # write_timing_model counts an input's driving cell into every arc that starts there, the clock ports'
