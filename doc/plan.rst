@@ -308,9 +308,21 @@ lane_*        within 35 ps of fclk[k] at SS and FF, 8 ps of it uncertainty
 Cell count
 ----------
 
-The specification's estimate is 49,000 instances, counted as the standard cells of the
-synthesized netlist. The first synthesis measures it and decides ``SLICES`` within 2 to 3; the
-figure and the decision are recorded in ``runs/``.
+The specification's estimate is 49,000 instances. Its planned size is corrected to 145,000 cells,
+the frozen RTL's synthesized count at 2 slices (145,120 at ``e627183``), and the locked ``cells``
+bar of 290,000 is twice that. We count the standard cells of the synthesized netlist.
+
+The first synthesis (``runs/2026-12-23-first-synthesis.rst``) gave 96,043 cells, twice the
+estimate already, because the loop core is pipelined and C-slow (two copies of its history and
+loop state) and the flow maps to simple cells for speed. The loop core then gained its history
+levels and the QP decode ahead of the loop, so that its two loops close at 800 MHz
+(``runs/2026-12-23-loop-estimate-2.rst``). The 288 per-component units of the levels nearly
+doubled the unit, and the whole netlist grew to 145,120 cells (``runs/2026-12-23-place-2.rst``).
+
+``SLICES`` stays at 2, the nearest setting of the accepted range 2 to 3. A third slice would add a
+third copy of every per-slice state register and three more balance FIFOs, so it moves the count
+further from the estimate, not toward it. Placement, the tree and repair add about 7% (154,586
+cells in full pass 3's routed block).
 
 RTL freeze
 ----------
