@@ -87,16 +87,16 @@
     "plusargs": [
       "+test=workload",
       "+test=stalls",
-      "+test=halves",
-      "+test=lowbpp",
-      "+test=ich",
+      "+test=coding",
       "+test=mpp +lane_period_ns=12",
-      "+test=highbpp",
       "+test=core_reset",
       "+test=lane_reset",
       "+test=ring",
       "+test=commit",
-      "+test=resets"
+      "+test=resets",
+      "+test=reset_lengths +verilator+rand+reset+2",
+      "+test=reset_lanes",
+      "+test=reset_commit"
     ]
   },
   "spec": "doc/plan.rst",

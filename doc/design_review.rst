@@ -23,8 +23,8 @@ that covers it. Bench runs are named as in ``design.json``; ``flow`` runs are re
        23,040-bit chunk while the other's is sent, more than its 16,384-bit buffer.
      - serious
      - Each slice has its own lane pair and its rate buffer drains whenever it holds a word.
-     - bench ``test=halves`` and ``test=lowbpp``; the rate buffer's overflow assertion; model
-       peak of 34 words in ``halves``
+     - bench ``test=coding`` (cases ``halves`` and ``lowbpp``); the rate buffer's overflow
+       assertion; model peak of 34 words in ``halves``
    * - R2
      - The size-to-QP loop starts only after the reconstruction chain, so QP(n) to QP(n+1) is one
        serial path far over two stages.
@@ -39,7 +39,7 @@ that covers it. Bench runs are named as in ``design.json``; ``flow`` runs are re
      - The history is pushed by three in its own slot H; compares run against the history two
        groups back and the newest six pixels; entries that could have been pushed out are not
        offered. The coding chapter and the model follow the same rule.
-     - bench ``test=ich``; model self-checks of the offer limit
+     - bench ``test=coding`` (case ``ich``); model self-checks of the offer limit
    * - R4
      - Slots fixed by cycle parity with a valid/ready input: an odd gap puts one slice's group
        into the other's slot.
@@ -60,14 +60,14 @@ that covers it. Bench runs are named as in ``design.json``; ``flow`` runs are re
      - serious
      - Flush by level request and acknowledge; the side not in reset stops using its
        synchronizer, drops the frame, zeroes its pointer and acknowledges.
-     - bench ``test=core_reset`` and ``test=lane_reset``
+     - bench ``test=core_reset``, ``test=lane_reset`` and ``test=reset_lanes``
    * - R7
      - A ring reset alone fakes a commit of reset values, loses a pending commit, and writes
        during a pending commit cannot be refused.
      - serious
      - Four-phase handshake that both resets return to idle; the ring reset cancels a copy not
        started; writes while a commit is pending are refused and reported.
-     - bench ``test=ring``
+     - bench ``test=ring`` and ``test=reset_commit``
    * - R8
      - With a registered reset tree, port qualifiers stay high for several edges after a reset
        and transfers are lost.
@@ -75,7 +75,8 @@ that covers it. Bench runs are named as in ``design.json``; ``flow`` runs are re
      - Port qualifiers cleared straight from the reset synchronizer; reset lengths stated. The
        assertion is synchronous (C2), so the edge at which a reset acts is the second after the
        pin falls.
-     - bench ``test=core_reset``, ``test=lane_reset``, ``test=ring``, ``test=resets``
+     - bench ``test=core_reset``, ``test=lane_reset``, ``test=ring``, ``test=resets``,
+       ``test=reset_lengths``
    * - R9
      - A new set copied at the input's sof while the last frame is still in the pipeline codes
        its tail with the new tables.
@@ -196,8 +197,8 @@ that covers it. Bench runs are named as in ``design.json``; ``flow`` runs are re
        group n-1, so a QP change gives wrong MPP units.
      - moderate
      - The RTL already computes them in L1 from the decoded terms; the plan now says so.
-     - loop unit test and bench ``test=lowbpp`` and ``test=commit``, with QP changing from group
-       to group
+     - loop unit test and bench ``test=coding`` (case ``lowbpp``) and ``test=commit``, with QP
+       changing from group to group
    * - L3
      - A push made one group later can land in a bubble, in the next frame's empty history, or
        after an ICH group, which shifts indices or points at empty entries.
@@ -212,4 +213,4 @@ that covers it. Bench runs are named as in ``design.json``; ``flow`` runs are re
      - minor
      - Wrong for this coding: the chroma level is always the luma level plus one, so the RTL
        counts the level in luma terms exactly; the plan's wording now says so.
-     - bench ``test=ich``; loop unit test
+     - bench ``test=coding`` (case ``ich``); loop unit test

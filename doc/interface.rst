@@ -209,7 +209,8 @@ What each reset does alone:
 - **core_rst_n** empties the pipeline, the balance FIFOs and both rate buffers, and clears the
   active set (``set_valid`` = 0), so frames are discarded until a new commit is copied. A commit
   that is pending when the reset ends is copied then. The lanes drop the frame in progress (after
-  the words already on the pins) and wait for the next frame's start code. The staging registers
+  the words already on the pins, and the first word of a frame whose start code has gone out) and
+  wait for the next frame's start code. The staging registers
   are not changed.
 - **lane_rst_n** empties both rate buffers. The core drops the frame in progress, discards every
   group while the flush lasts, and resumes at the first ``pix_sof`` after it. The lanes send

@@ -344,3 +344,117 @@ The core sits 2.16 um inside each die edge, its aspect ratio is 1.40, and the st
 gives is 56.03%: 17,429 um2 of standard cells after scan replacement and 8,146 um2 of macros, over
 the core area (``scripts/check_floorplan.py`` on the floorplan database of the first full pass;
 placement 2 read 55.96% on its own).
+
+Tests
+-----
+
+The top-level testbench (``tb/dsc_encoder_tb.sv``) checks every word on the lanes against the
+reference model's, and its monitors hold the port rules of the interface chapter in every run.
+No ``pix_ready``, ``ring_out_valid`` or ``lane_valid`` may be high from the third edge after a
+reset pin falls, a start code must be followed by a word except during a lane reset, and ``fclk``
+must keep running. Each run is one ``+test=`` entry of ``design.json``.
+
+Resets
+~~~~~~
+
+The three reset runs ``reset_lengths``, ``reset_lanes`` and ``reset_commit`` use the ``reset``
+test case, whose two-line frames keep each step of a sweep short. Every reset is held for exactly
+its minimum length (16 core_clk, 16 lane_clk or 8 ring_clk edges with the pin low) unless the row
+says otherwise, and every step ends with a frame checked word by word, so a crossing that does not
+return to idle fails the step after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - case
+     - run
+     - assertion
+   * - core_rst_n alone in mid-traffic
+     - ``core_reset``, ``reset_lengths``
+     - "pix_ready high while the core reset acts", the words of the cut frame and of the next
+       one ("frame after the core reset at phase N"), "set_valid after the core reset"
+   * - lane_rst_n alone in mid-traffic
+     - ``lane_reset``, ``reset_lengths``
+     - "lane_valid[k] high while lane reset acts", "fclk[k] has stopped", "frame after the lane
+       reset at phase N"
+   * - ring_rst_n alone in mid-traffic
+     - ``ring``, ``reset_lengths``
+     - "ring_out_valid high while the ring reset acts", reset values read back ("register 08
+       reads ..."), "frame through a ring reset" with the active set kept
+   * - first access after core_rst_n
+     - ``core_reset``, ``resets``, ``reset_lengths``
+     - groups are offered from the first cycle after the pin rises. "pix_ready high for core_clk
+       edge N after the core reset" for N up to 3, and "first group after the core reset taken
+       at edge N" unless N is 4
+   * - first access after lane_rst_n
+     - ``reset_lengths``
+     - the next frame's ``pix_sof``, offered in the first core_clk cycle after the pin rises, is
+       coded whole or discarded whole, and the frame after it is checked word by word
+   * - first access after ring_rst_n
+     - every run (power-up), ``ring``, ``resets``, ``reset_lengths``
+     - a packet at the 6th ring_clk edge, checked by "write of AA was refused", the returned hop
+       count and command byte, and "register AA reads ..."
+   * - each reset at its minimum length alone
+     - ``core_reset``, ``lane_reset``, ``ring``, ``reset_lengths``
+     - as in the first three rows
+   * - resets together at their minimum lengths
+     - every run (power-up), ``reset_lengths``
+     - power-up asserts all three together. ``reset_lengths`` asserts every pair and all three
+       in a frame in progress, in random order and spacing, so that they end in every order.
+       ``resets`` asserts all three together but holds core and lane for the ring's 80 ns
+   * - from a random start state
+     - ``reset_lengths`` with ``+verilator+rand+reset+2``
+     - every register and memory starts random and the drivers are random until shortly before
+       the release. STATUS must read 0 at the first packet ("register 00 reads ..."), and the
+       first frame is checked word by word. Sign-off's gatesim check repeats every run from
+       three random starts
+   * - each cycle of a rate-buffer word's crossing, core to lane
+     - ``reset_lanes``
+     - core reset in each of 13 core_clk cycles and lane reset in each of 10 lane_clk cycles from
+       the 40th group of a frame ("frame after a X reset N cycles into the words of a frame")
+   * - each cycle of the frame-start handshake, core to lane
+     - ``reset_lanes``
+     - core reset in each core_clk cycle and lane reset in each lane_clk cycle from the
+       ``pix_sof`` transfer to the first word, 37 and 29 steps as measured in the run ("frame
+       after a X reset N cycles after pix_sof", "no word follows the start code")
+   * - each cycle of the flush handshake, core and lane
+     - ``reset_lengths``, ``reset_lanes``
+     - a core reset 0 to 36 core_clk cycles after a lane reset falls, a lane reset 0 to 28
+       lane_clk cycles after a core reset falls, and each reset again 1 to 20 core_clk or 1 to 16
+       lane_clk cycles after it ends, each followed by a frame ("no word follows the start code")
+   * - each cycle of the commit handshake, ring to core and back
+     - ``reset_commit``
+     - core reset in each core_clk cycle from 4 before the edge that samples byte 3 of the COMMIT
+       packet to 44 after ("commit with a core reset at step N: STATUS is ...", and "commit
+       pending through a core reset at step N was not copied" up to step -2). Ring reset in each
+       half ring_clk cycle from 3 before to 7 after, with STATUS read at the first packet and the
+       next frame coded with the old set or the new one ("the slices were coded with different
+       sets", "a commit was copied although the ring reset came first")
+   * - each cycle of the marker-error crossing, core to ring
+     - ``reset_commit``
+     - ring reset in each of 10 ring_clk cycles after a marker fault, with the frame running on
+       and the next fault reported ("marker error: STATUS is ..."). The core reset moves one
+       ring_clk and one core_clk cycle a step, so its 10 steps meet ten of the 80 core_clk cycles
+   * - set_valid, core to ring
+     - ``reset_lengths``, ``reset_commit``
+     - "set_valid after resets ..." after each round with a core reset, and STATUS after each of
+       the 49 core reset steps of the commit handshake
+   * - each core_clk cycle of the marker-error crossing under a core reset
+     - not covered
+     - only the ten steps of the row above
+
+Two results are neither pass nor fail. The frame offered in the first cycle after a lane reset
+was discarded in all four rounds of ``reset_lengths``. The interface chapter allows this, since
+the flush may outlast the pin, but it does not bound that time, so a display pipe cannot tell
+which frame will be coded first. A ring reset during a commit kept the old set when its pin fell
+up to 0.3 ns after the edge that samples byte 3, and gave the new set from half a ring_clk cycle
+later.
+
+The first version of these runs found one fault. A core reset whose flush reached the lane side in
+the cycle after a slice's start code had gone out left that start code on the lanes with no word
+after it, which the interface chapter does not allow. It showed at four steps of the frame-start
+sweep and at 14 of the 29 steps where a lane reset follows a core reset. The lane transmitter now
+takes a frame's first word from the rate buffer together with its start code and holds it, so the
+word always follows. With that change every run of the bench passes
+(``signoff run --only bench``, 19 of 19 items).

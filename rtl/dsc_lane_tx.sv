@@ -20,24 +20,26 @@ module dsc_lane_tx
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
     logic second_half;
     logic start_sent;
-    logic [31:0] low_half;
+    logic [MUX_WORD_BITS-1:0] word_q;
     logic send_code;
     logic send_word;
 
     // Word or start code this cycle
-    // Nothing is taken while the reset is asserted, so the control needs no reset of its own.
-    assign send_code = ~rst & ~second_half & word_valid[slice] & word_first[slice] & ~start_sent;
-    assign send_word = ~rst & ~second_half & word_valid[slice] & (~word_first[slice] | start_sent);
-    assign word_take[slice] = send_word;
+    // A frame's first word is taken with its start code and held here, so a flush that empties the
+    // rate buffer in the next cycle cannot leave the code on the pins without its word. Nothing is
+    // taken while the reset is asserted, so the control needs no reset of its own.
+    assign send_code = ~rst & ~second_half & ~start_sent & word_valid[slice] & word_first[slice];
+    assign send_word = ~rst & ~second_half & ~start_sent & word_valid[slice] & ~word_first[slice];
+    assign word_take[slice] = send_code | send_word;
 
     always_ff @(posedge clk) begin
-      second_half <= send_word;
+      second_half <= send_word | start_sent;
       start_sent <= send_code;
     end
 
     always_ff @(posedge clk) begin
-      if (send_word) begin
-        low_half <= word[slice][31:0];
+      if (send_code | send_word) begin
+        word_q <= word[slice];
       end
     end
 
@@ -45,7 +47,10 @@ module dsc_lane_tx
     always_comb begin
       if (second_half) begin
         valid_next[slice] = 1'b1;
-        pair_next[slice] = {low_half[15:0], low_half[31:16]};
+        pair_next[slice] = {word_q[15:0], word_q[31:16]};
+      end else if (start_sent) begin
+        valid_next[slice] = 1'b1;
+        pair_next[slice] = {word_q[47:32], word_q[63:48]};
       end else if (send_word) begin
         valid_next[slice] = 1'b1;
         pair_next[slice] = {word[slice][47:32], word[slice][63:48]};

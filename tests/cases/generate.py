@@ -159,6 +159,15 @@ def case_list():
     lift = np.where((column >= 6) & (column < 36), 40 * (column - 6), 0)
     picture = np.clip(gradient_edge(96, 6, rng, 0) + np.tile(lift, 2)[None, :, None], 0, 1023)
     cases["depth"] = ([dataclasses.replace(small, line_buf_depth=8)], None, [picture])
+
+    rng = np.random.default_rng(109)
+    # Every threshold is 0, so only the top range's QP limits count and a set takes nine writes
+    # after a ring reset. The second set differs in two registers.
+    short = dataclasses.replace(small, slice_height=2, rc_buf_thresh=(0,) * 14, rc_min_qp=(0,) * 15,
+                                rc_max_qp=(0,) * 14 + (12,))
+    faster = dataclasses.replace(short, bpp=128, initial_qp=10)
+    pictures = [gradient_edge(96, 2, rng, phase) for phase in range(2)]
+    cases["reset"] = ([short, faster], 1, pictures + pictures)
     return cases
 
 

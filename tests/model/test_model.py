@@ -122,7 +122,7 @@ def test_history_offer_limit():
             assert record.ich_index == (26, 26, 26)
 
 
-@pytest.mark.parametrize("name", ["lowbpp", "commit"])
+@pytest.mark.parametrize("name", ["lowbpp", "commit", "reset"])
 def test_cases_match_model_and_decode(name):
     frame_params, frames, expected = read_case(ROOT / "tests" / "cases" / name)
     for index, (params, frame) in enumerate(zip(frame_params, frames)):
