@@ -1,4 +1,4 @@
-# After clock tree synthesis: macro clock pins and lane leaves, then the SDC again and timing repair
+# After clock tree synthesis: additions to the tree, then timing repair in func and shift
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -59,6 +59,18 @@ proc clock_parent {leaf} {
   return [[[$driver getInst] findITerm A] getNet]
 }
 
+# A buffer placed at x y on the input net, driving a new clock net
+proc clock_buffer {block master inst_name net_name x y input} {
+  set inst [odb::dbInst_create $block $master $inst_name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $inst
+}
+
 # A clock driver of its own for each macro clock pin: a BUFx16f in SLVT on the input net of the leaf that
 # most of the pin's channel registers hang on, placed at the pin. The buffer stands level with the leaf's
 # own buffer, and the pin's 25 fF stays off the registers' leaf. Only registers of the pin's own clock count.
@@ -77,25 +89,46 @@ foreach entry $::cts_macro_clocks {
   set parent [clock_parent [clock_common_leaf $block $own]]
   set clock_pin [[$block findInst $inst_name] findITerm $clock_name]
   lassign [$clock_pin getAvgXY] found pin_x pin_y
-  set driver [odb::dbInst_create $block $macro_master "macro_clock_[$clock_pin getId]"]
-  $driver setLocation $pin_x $pin_y
-  $driver setPlacementStatus PLACED
-  [$driver findITerm A] connect $parent
-  set net [odb::dbNet_create $block "macro_clock_net_[$clock_pin getId]"]
-  $net setSigType CLOCK
-  [$driver findITerm Y] connect $net
-  $clock_pin connect $net
+  set driver [clock_buffer $block $macro_master "macro_clock_[$clock_pin getId]" \
+    "macro_clock_net_[$clock_pin getId]" $pin_x $pin_y $parent]
+  $clock_pin connect [[$driver findITerm Y] getNet]
   puts "Clock tree: $inst_name/$clock_name driven from [$parent getName]"
 }
 
 # Clock gates on the leaf clusters
 # Each gated register joins the nearest leaf buffer of the tree below the gate's clock, and through it the
-# net that drives that buffer. The registers of each such net, 12 at most, get a copy of the gate (the first
-# keeps the gate itself), clocked from that net and placed amid them, so a gated register is clocked one gate
-# delay after the net, as the leaves' own registers are one buffer delay after it. Enable and test enable
-# are the gate's.
+# net that drives that buffer. The registers of each such net are halved along the longer side of their
+# box until 12 at most are left in a part, and each part gets a copy of the gate (the first keeps the gate
+# itself), clocked from that net and placed amid them, so a gated register is clocked one gate delay after
+# the net, as the leaves' own registers are one buffer delay after it. Enable and test enable are the
+# gate's. Where a net's copies are more than four and spread over more than 80 um (x plus y), as on the
+# ring_clk root net, they are driven through a BUFx8 for every four, placed amid them: their clock pins there
+# had up to 339 ps of slew in full pass 3. Those registers are then one buffer later than the net's leaves.
+proc clock_split {iterms size} {
+  if {[llength $iterms] <= $size} {
+    return [list $iterms]
+  }
+  set points {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $iterm $x $y]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set points [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+  set half [expr {([llength $points] + 1) / 2}]
+  set first [lmap point [lrange $points 0 [expr {$half - 1}]] {lindex $point 0}]
+  set second [lmap point [lrange $points $half end] {lindex $point 0}]
+  return [concat [clock_split $first $size] [clock_split $second $size]]
+}
+
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+set gate_driver_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
 set gate_cluster_size 12
+set gate_copies_per_net 4
+set gate_spread_limit [expr {80 * $dbu}]
 foreach entry $::cts_clock_gates {
   lassign $entry gate_name root_name
   set gate [$block findInst $gate_name]
@@ -143,11 +176,11 @@ foreach entry $::cts_clock_gates {
     dict lappend clusters [[clock_parent [[$best findITerm Y] getNet]] getName] $iterm
   }
   set copies 0
+  set drivers 0
   foreach parent_name [lsort [dict keys $clusters]] {
-    set members [dict get $clusters $parent_name]
     set parent [$block findNet $parent_name]
-    for {set first 0} {$first < [llength $members]} {incr first $gate_cluster_size} {
-      set part [lrange $members $first [expr {$first + $gate_cluster_size - 1}]]
+    set copy_pins {}
+    foreach part [clock_split [dict get $clusters $parent_name] $gate_cluster_size] {
       if {$copies == 0} {
         set copy $gate
         $copy swapMaster $gate_master
@@ -161,7 +194,6 @@ foreach entry $::cts_clock_gates {
         $net setSigType CLOCK
         [$copy findITerm GCLK] connect $net
       }
-      [$copy findITerm CLK] connect $parent
       set x 0
       set y 0
       foreach iterm $part {
@@ -175,10 +207,39 @@ foreach entry $::cts_clock_gates {
       }
       $copy setLocation [expr {$x / [llength $part]}] [expr {$y / [llength $part]}]
       $copy setPlacementStatus PLACED
+      [$copy findITerm CLK] connect $parent
+      lappend copy_pins [$copy findITerm CLK]
       incr copies
     }
+    set xs {}
+    set ys {}
+    foreach iterm $copy_pins {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $copy_pins] <= $gate_copies_per_net || $spread <= $gate_spread_limit} {
+      continue
+    }
+    foreach group [clock_split $copy_pins $gate_copies_per_net] {
+      set x 0
+      set y 0
+      foreach iterm $group {
+        lassign [[$iterm getInst] getLocation] pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
+      }
+      set driver [clock_buffer $block $gate_driver_master "${gate_name}_driver_$drivers" \
+        "${gate_name}_driver_net_$drivers" [expr {$x / [llength $group]}] [expr {$y / [llength $group]}] $parent]
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect [[$driver findITerm Y] getNet]
+      }
+      incr drivers
+    }
   }
-  puts "Clock tree: $gate_name in $copies copies on the leaves of [$gated_net getName]'s registers"
+  puts "Clock tree: $gate_name in $copies copies on the leaves of [$gated_net getName]'s registers, $drivers drivers"
 }
 
 # Lane leaves
@@ -249,13 +310,9 @@ for {set lane 0} {$lane < 4} {incr lane} {
     incr x [expr {([$box xMin] + [$box xMax]) / 2}]
     incr y [expr {([$box yMin] + [$box yMax]) / 2}]
   }
-  set lane_buffer [odb::dbInst_create $block [$model getMaster] "lane_leaf_$lane"]
-  $lane_buffer setLocation [expr {$x / [llength $registers]}] [expr {$y / [llength $registers]}]
-  $lane_buffer setPlacementStatus PLACED
-  [$lane_buffer findITerm A] connect [[$model findITerm A] getNet]
-  set lane_net [odb::dbNet_create $block "lane_leaf_clk_$lane"]
-  $lane_net setSigType CLOCK
-  [$lane_buffer findITerm Y] connect $lane_net
+  set lane_buffer [clock_buffer $block [$model getMaster] "lane_leaf_$lane" "lane_leaf_clk_$lane" \
+    [expr {$x / [llength $registers]}] [expr {$y / [llength $registers]}] [[$model findITerm A] getNet]]
+  set lane_net [[$lane_buffer findITerm Y] getNet]
   foreach name $registers {
     set clock_pin [[$block findInst $name] findITerm CLK]
     $clock_pin disconnect
@@ -275,10 +332,9 @@ foreach inst [lsort -unique $lane_cells] {
 # The scan_clk spine
 # Repair buffered scan_clk as a signal net from its pin to the three root muxes, which the tree builder has by
 # now moved to the centres of their trees. Those buffers go. Each mux then gets a chain of its own from the
-# pin: a BUFx16f in SLVT there and one more every 90 um along x, then y, so that each mux gets scan_clk with
-# the least delay that its distance allows. The chains are not matched in delay: no scan chain crosses a
-# domain, so in shift no path runs between two roots. The spine is routed as a clock, with the tree's rule,
-# and keeps its cells.
+# pin: a BUFx16f in SLVT there and one more every 90 um along x, then y. The chains to the ring_clk and
+# lane_clk muxes are then lengthened (below) until scan_clk reaches their registers as late on average as
+# it reaches the core_clk registers. The spine is routed as a clock, with the tree's rule, and keeps its cells.
 set spine_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set spine_step [expr {90 * $dbu}]
 set scan_port [$block findBTerm scan_clk]
@@ -317,16 +373,10 @@ set pin_box [$pin_box getBBox]
 set start_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set start_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 proc spine_buffer {block master name x y input} {
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input
-  set net [odb::dbNet_create $block "${name}_net"]
-  $net setSigType CLOCK
-  [$inst findITerm Y] connect $net
+  set inst [clock_buffer $block $master $name "${name}_net" $x $y $input]
   lappend ::spine_cells $inst
-  lappend ::spine_nets $net
-  return $net
+  lappend ::spine_nets [[$inst findITerm Y] getNet]
+  return [[$inst findITerm Y] getNet]
 }
 set ::spine_cells {}
 set ::spine_nets {}
@@ -353,9 +403,6 @@ foreach mux_pin $mux_pins {
   $mux_pin connect $net
   puts "Clock tree: scan_clk to [$mux getName] over [expr {$stages + 1}] buffers"
 }
-foreach inst $::spine_cells {
-  $inst setDoNotTouch 1
-}
 
 # Leaf nets left without loads
 foreach net [$block getNets] {
@@ -370,30 +417,231 @@ foreach net [$block getNets] {
 }
 source [file join [file dirname [info script]] global_connect.tcl]
 
-# Double spacing on every clock net, at each layer's own width: the signal layers are RECTONLY, and a wire
-# of double width meeting a pin or a via is not a rectangle (full pass 1's routing; see flow/route_pre.tcl)
-create_ndr -name clock_double -spacing {M2:M7 *2}
-assign_ndr -ndr clock_double -all_clocks
-foreach net $::spine_nets {
-  assign_ndr -ndr clock_double -net [$net getName]
-  $net setDoNotTouch 1
+# Test and scan port buffers
+# The flow's port buffering skips inputs held by case analysis (test_mode), and the scan ports are made at
+# placement, after it. Each of them that still meets a cell other than a buffer gets one here, at the port.
+# The root muxes have moved to the centres of their trees since placement, so their select inverters
+# join them first.
+foreach mux_pin $mux_pins {
+  set mux [$mux_pin getInst]
+  set inverter [$block findInst [string map {u_mux u_select_inverter} [$mux getName]]]
+  $inverter setLocation {*}[$mux getLocation]
 }
+proc port_buffered {net} {
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+# The resizer refuses to insert on parasitics older than the edits above
+estimate_parasitics -placement
+set port_buffers 0
+foreach port [$block getBTerms] {
+  set name [$port getName]
+  if {$name ni {test_mode scan_en} && ![string match {scan_in*} $name] && ![string match {scan_out*} $name]} {
+    continue
+  }
+  set net [$port getNet]
+  if {[port_buffered $net]} {
+    continue
+  }
+  set master [expr {$name in {test_mode scan_en} ? "BUFx16f_ASAP7_75t_R" : "BUFx4_ASAP7_75t_R"}]
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  set buffer_name "port_buffer_[$port getId]"
+  if {[$port getIoType] eq "OUTPUT"} {
+    insert_buffer -buffer_cell $master -net [get_nets [$net getName]] -load_pins [get_ports $name] \
+      -location $location -buffer_name $buffer_name -net_name "${buffer_name}_net"
+  } else {
+    insert_buffer -buffer_cell $master -net [get_nets [$net getName]] \
+      -location $location -buffer_name $buffer_name -net_name "${buffer_name}_net"
+  }
+  incr port_buffers
+}
+puts "Clock tree: $port_buffers test and scan ports buffered"
 
-# Constraints with the tree, then repair
+# Modes for timing
+# Shift mode is the flow's constraints with test_mode at 1 and scan_clk as defined in the shift
+# constraints. Those are not read here, since their port delays refer to a register's clock pin, and such
+# an input delay cannot be replaced or removed afterwards. The ports keep their functional delays in shift.
 set ::clock_tree_built 1
+proc timing_mode {mode} {
+  if {$mode eq "shift"} {
+    create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+    set_clock_uncertainty -setup 40 [get_clocks scan_clk]
+    set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+    set_propagated_clock [get_clocks scan_clk]
+    set_case_analysis 1 [get_ports test_mode]
+  } else {
+    set_case_analysis 0 [get_ports test_mode]
+    if {[llength [get_clocks -quiet scan_clk]]} {
+      delete_clock [get_clocks scan_clk]
+    }
+  }
+}
 read_sdc $::env(FLOW_SDC_FILE)
 # With both corners loaded, a forwarded clock's latency mixes them, so the flow sees each lane's data
 # against a strobe of the other corner, and hold repair then fails on the dont_touch lane registers. Repair
 # leaves the lane outputs alone from here on: their cells are fixed above, and scripts/lane_skew.tcl
 # judges them one corner at a time, as sign-off does.
 set_false_path -to [get_ports {lane_data[*] lane_valid[*]}]
+
+# Register and macro clock pins below each root mux
+proc clock_root {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver [clock_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match *_clock_mux.u_mux [$inst getName]]} {
+      return [$inst getName]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+set clock_sinks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {[$master isBlock] ? ![string match *clk $name] : ($name ne "CLK" || [string match ICG* [$master getName]])} {
+      continue
+    }
+    if {[$iterm getNet] ne "NULL"} {
+      dict lappend clock_sinks [clock_root [$iterm getNet]] "[$inst getName]/$name"
+    }
+  }
+}
+proc clock_mean_arrival {pins} {
+  set sum 0.0
+  set count 0
+  foreach name $pins {
+    set arrival [get_property [sta::find_pin $name] arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "clock tree: no clock arrival at [llength $pins] sinks"
+  }
+  return [expr {$sum / $count}]
+}
+
+# Spine delay to the ring_clk and lane_clk roots
+# In shift mode every tree hangs on scan_clk, and the paths from ring_clk and lane_clk registers to core_clk
+# registers (the synchronizers' first stages among them, which are no scan flops) are timed within
+# scan_clk. The ring_clk tree is far shorter than the core_clk tree, so its chain gets SLVT BUFx4 stages
+# at its mux until the mean scan_clk arrival at its registers meets the core_clk registers' mean, and the
+# same goes for lane_clk. The stages sit ahead of the mux, on scan_clk only, so func mode is untouched.
+timing_mode shift
+estimate_parasitics -placement
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+set reference [clock_mean_arrival [dict get $clock_sinks u_core_clock_mux.u_mux]]
+foreach mux_pin $mux_pins {
+  set mux [$mux_pin getInst]
+  if {[$mux getName] eq "u_core_clock_mux.u_mux"} {
+    continue
+  }
+  set pins [dict get $clock_sinks [$mux getName]]
+  set before [clock_mean_arrival $pins]
+  set arrival $before
+  set stages 0
+  set step ""
+  for {set round 0} {$round < 4} {incr round} {
+    set count [expr {$step eq "" ? 1 : int(round(($reference - $arrival) / $step))}]
+    if {$count < 1 || $reference - $arrival <= 0} {
+      break
+    }
+    set net [$mux_pin getNet]
+    $mux_pin disconnect
+    for {set stage 0} {$stage < $count} {incr stage} {
+      set net [spine_buffer $block $delay_master "scan_spine_[$mux getId]_delay_$stages" {*}[$mux getLocation] $net]
+      incr stages
+    }
+    $mux_pin connect $net
+    estimate_parasitics -placement
+    set now [clock_mean_arrival $pins]
+    set step [expr {($now - $arrival) / $count}]
+    set arrival $now
+  }
+  puts [format "Clock tree: %s, mean scan_clk arrival %.1f ps with %d delay stages (%.1f before), core_clk tree %.1f ps" \
+    [$mux getName] $arrival $stages $before $reference]
+}
+foreach inst $::spine_cells {
+  $inst setDoNotTouch 1
+}
+
+# Clock routing rule
+# Double spacing on the trunk and the spine, at each layer's own width: the signal layers are RECTONLY, and
+# a wire of double width meeting a pin or a via is not a rectangle (full pass 1's routing; see
+# flow/route_pre.tcl). Nets that reach register or macro clock pins keep the default rule, since double
+# spacing on M2 cannot be held beside a row of flop pins (47 of full pass 3's 50 routing markers).
+create_ndr -name clock_double -spacing {M2:M7 *2}
+assign_ndr -ndr clock_double -all_clocks
+foreach net $::spine_nets {
+  assign_ndr -ndr clock_double -net [$net getName]
+  $net setDoNotTouch 1
+}
+set trunk_nets 0
+set leaf_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    continue
+  }
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && ([$master isBlock] || ([[$iterm getMTerm] getName] eq "CLK"
+        && ![string match ICG* [$master getName]]))} {
+      set leaf 1
+      break
+    }
+  }
+  if {$leaf} {
+    $net setNonDefaultRule NULL
+    incr leaf_nets
+  } else {
+    incr trunk_nets
+  }
+}
+puts "Clock tree: clock rule on $trunk_nets trunk and spine nets, default rule on $leaf_nets leaf nets"
+
+# Repair in func, with scan_en free
+timing_mode func
 estimate_parasitics -placement
 repair_timing_helper
+
+# Hold repair in shift
+timing_mode shift
+estimate_parasitics -placement
+repair_timing_helper -hold
+puts "Shift mode:"
+report_worst_slack -min -digits 1
+
+timing_mode func
 detailed_placement
 check_placement -verbose
 
+# Reports
+estimate_parasitics -placement
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+timing_mode shift
+puts "Shift mode:"
+report_worst_slack -min -digits 1
+timing_mode func

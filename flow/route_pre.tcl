@@ -5,8 +5,9 @@
 # or a thinner wire makes a shape that is not a rectangle. With double width, the block's first two
 # detailed-routing iterations left 23,967 and then 21,139 Rect Only markers on M2; the 10,000 of them that
 # the router's report lists are all on clock nets, as are 7,126 of the 10,000 metal spacing markers it lists.
-# The clock rule (clock_double, made after the tree) keeps its double spacing and takes each layer's own
-# width here; global routing reserved the wider tracks, so its guides still hold.
+# The clock rule (clock_double, made after the tree for the trunk and the scan_clk spine) keeps its double
+# spacing and takes each layer's own width here; global routing reserved the wider tracks, so its guides
+# still hold.
 foreach rule [[ord::get_db_block] getNonDefaultRules] {
   if {[$rule getName] ne "clock_double"} {
     continue
