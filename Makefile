@@ -153,6 +153,7 @@ handoff: $(FLOW_BUILD)/finish.done
 	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/dsc_encoder.gds
 	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF_DIR)/dsc_encoder.v
 	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/dsc_encoder.spef
+	$(MAKE) --no-print-directory lane-skew
 	ls -l $(HANDOFF_DIR)
 
 # Through global placement, then the flow's own checks on the placed database
@@ -210,9 +211,12 @@ clock-case-tight:
 		$(OPENROAD) -exit -no_init scripts/clock_report.tcl | tee $(CHECK_WORK)/case_tight_clock.log || true
 	grep -q '^clock report: FAIL' $(CHECK_WORK)/case_tight_clock.log
 
+# The per-lane report of each corner also goes into the hand-off folder
 lane-skew:
+	@mkdir -p $(HANDOFF_DIR)
 	status=0; for corner in SS FF; do \
 		LANE_DB=$(CHECK_DB) LANE_SPEF=$(CHECK_SPEF) LANE_CORNER=$$corner \
+			LANE_REPORT=$(HANDOFF_DIR)/dsc_encoder_lane_skew_$$corner.rpt \
 			$(OPENROAD) -exit -no_init scripts/lane_skew.tcl || status=1; \
 	done; exit $$status
 

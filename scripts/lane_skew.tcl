@@ -1,10 +1,12 @@
 # Per-lane skew of lane_data and lane_valid against the lane's forwarded clock at the pins, one corner a session
 
 # Settings from the environment: LANE_DB (a database with its tree), LANE_CORNER (SS or FF), LANE_SPEF
-# (optional parasitics) and LANE_LIMIT_PS (the window's half width, uncertainty included).
+# (optional parasitics), LANE_LIMIT_PS (the window's half width, uncertainty included) and LANE_REPORT
+# (optional file that gets a copy of the report, as in the hand-off folder).
 set database $::env(LANE_DB)
 set corner $::env(LANE_CORNER)
 set limit [expr {[info exists ::env(LANE_LIMIT_PS)] ? $::env(LANE_LIMIT_PS) : 35}]
+set spef [expr {[info exists ::env(LANE_SPEF)] ? $::env(LANE_SPEF) : ""}]
 
 # The func SDC gives each lane bit an output window of +-35 ps against fclk with 8 ps of uncertainty, so
 # a setup or hold slack turns back into an offset of the data from the fclk edge at the pins.
@@ -18,8 +20,8 @@ read_db $database
 
 set ::clock_tree_built 1
 read_sdc constraints/dsc_encoder_func.sdc
-if {[info exists ::env(LANE_SPEF)] && $::env(LANE_SPEF) ne ""} {
-  read_spef $::env(LANE_SPEF)
+if {$spef ne ""} {
+  read_spef $spef
 } else {
   source /opt/orfs/flow/platforms/asap7/setRC.tcl
   set_wire_rc -clock -layer M5
@@ -35,9 +37,23 @@ proc port_slack {port delay} {
   return [get_property [lindex $ends 0] slack]
 }
 
+# Report lines go to the log and to the report file
+set report ""
+if {[info exists ::env(LANE_REPORT)] && $::env(LANE_REPORT) ne ""} {
+  set report [open $::env(LANE_REPORT) w]
+}
+proc report_line {line} {
+  puts $line
+  if {$::report ne ""} {
+    puts $::report $line
+  }
+}
+
+report_line "database $database"
+report_line "parasitics [expr {$spef eq "" ? "estimated from placement" : $spef}]"
 set failures 0
-puts "corner $corner, offsets of data from the fclk edge at the pins in ps (derated, common path removed)"
-puts [format "%-5s %-16s %8s %8s %8s %8s  %s" lane pin early late "hold" "setup" result]
+report_line "corner $corner, offsets of data from the fclk edge at the pins in ps (derated, common path removed)"
+report_line [format "%-5s %-16s %8s %8s %8s %8s  %s" lane pin early late "hold" "setup" result]
 for {set lane 0} {$lane < 4} {incr lane} {
   set pins [list "lane_valid\[$lane\]"]
   for {set bit [expr {16 * $lane}]} {$bit < 16 * $lane + 16} {incr bit} {
@@ -45,11 +61,13 @@ for {set lane 0} {$lane < 4} {incr lane} {
   }
   set lane_early ""
   set lane_late ""
+  set lane_result pass
   foreach pin $pins {
     set setup [port_slack $pin max]
     set hold [port_slack $pin min]
     if {$setup eq "" || $hold eq "" || $setup eq "INF" || $hold eq "INF"} {
-      puts "FAIL $pin: no timed path against fclk_$lane"
+      report_line "FAIL $pin: no timed path against fclk_$lane"
+      set lane_result FAIL
       incr failures
       continue
     }
@@ -58,9 +76,10 @@ for {set lane 0} {$lane < 4} {incr lane} {
     set result pass
     if {$late + $uncertainty > $limit || $early - $uncertainty < -$limit} {
       set result FAIL
+      set lane_result FAIL
       incr failures
     }
-    puts [format "%-5d %-16s %8.1f %8.1f %8.1f %8.1f  %s" $lane $pin $early $late $hold $setup $result]
+    report_line [format "%-5d %-16s %8.1f %8.1f %8.1f %8.1f  %s" $lane $pin $early $late $hold $setup $result]
     if {$lane_early eq "" || $early < $lane_early} {
       set lane_early $early
     }
@@ -69,13 +88,17 @@ for {set lane 0} {$lane < 4} {incr lane} {
     }
   }
   if {$lane_early ne ""} {
-    puts [format "lane %d at %s: data from %+.1f to %+.1f ps of fclk\[%d\]" $lane $corner $lane_early $lane_late $lane]
+    report_line [format "lane %d at %s: data from %+.1f to %+.1f ps of fclk\[%d\], %s" $lane $corner $lane_early $lane_late \
+      $lane $lane_result]
   }
 }
-puts "limit: +-$limit ps with $uncertainty ps of uncertainty inside it"
+report_line "limit: +-$limit ps with $uncertainty ps of uncertainty inside it"
 
+set verdict [expr {$failures ? "FAIL" : "pass"}]
+report_line "lane skew $corner: $verdict"
+if {$report ne ""} {
+  close $report
+}
 if {$failures} {
-  puts "lane skew $corner: FAIL"
   exit 1
 }
-puts "lane skew $corner: pass"
