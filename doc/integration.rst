@@ -12,8 +12,9 @@ The block is a rectangle of 257.04 x 184.95 um (47,539 um2), with its core 2.16 
 edge (252.72 x 180.63 um). The outline is frozen; ``flow/floorplan.mk`` holds it as
 ``FLOORPLAN_FROZEN_CORE`` and ``scripts/check_floorplan.py`` fails on any other.
 
-Signals route on M1 to M7 only. M8 and M9 carry nothing but the supply, so the chip may route
-over the block on M8 and above only where it keeps clear of the block's M8 and M9 straps.
+Signals route on M1 to M7 only. M8 and M9 carry nothing but the supply, and their straps cover
+nearly half of each layer, so the abstract LEF blocks every layer over the whole outline and the
+chip routes no signal over the block.
 
 Pins
 ----
@@ -35,14 +36,23 @@ south       -      none
 Supply
 ------
 
-The block's supply pins are its M9 straps: 1.6 um wide, one VDD and one VSS strap in every 20 um,
-running north to south over the whole core. The chip's bump grid is expected to meet them on a
-40 um grid for each rail, and sign-off's drop analysis is fed there: VDD on every other VDD strap
-at y = 20, 60, 100, 140 and 180 um, VSS on every other VSS strap at y = 40, 80, 120 and 160 um
-(58 points in all, in the ``[power.sources]`` table of the sign-off configuration, written by
-``scripts/power_sources.py`` from the floorplan database). The static drop is to stay within 3%
-of 0.63 V at SS on each rail. A bump grid that meets fewer straps, or a coarser one, gives more
-drop than sign-off saw.
+The block's supply pins are its M9 straps: 1.8 um wide, one VDD and one VSS strap in every 8 um,
+running north to south over the whole core, with M8 straps of the same size running east to west
+under them. The chip's bumps are expected on a 40 um grid for each rail, with each VSS bump in the
+middle of a square of VDD bumps:
+
+====  ===========================  ===========================  =====
+rail  x (um)                       y (um)                       bumps
+====  ===========================  ===========================  =====
+VDD   7.16 + 40i, i = 0 to 6       12.5 + 40j, j = 0 to 4       35
+VSS   27.16 + 40i, i = 0 to 5      32.5 + 40j, j = 0 to 3       24
+====  ===========================  ===========================  =====
+
+Every bump column lies on a strap of its own rail. Sign-off's drop analysis feeds each bump to that
+strap as one point of the strap's width, which leaves out the spread of a real bump pad (the
+``[power.sources]`` table of the sign-off configuration, written by ``scripts/power_sources.py`` from
+the floorplan database). The static drop is to stay within 3% of 0.63 V at SS on each rail. A coarser
+bump grid gives more drop than sign-off saw.
 
 Clocks
 ------
@@ -67,9 +77,11 @@ scan_clk    shift   260.6 to 281.3 ps   20.7 ps (lane_clk tree)
 ==========  ======  ==================  =========
 
 The Liberty models of the hand-off views carry each clock port's insertion as its
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. For core_clk these read 215.8 and 227.7 ps
-at SS in full pass 3's models, below the clock report's 262.0 to 316.6 ps. The difference has not
-been explained yet, so a chip should balance to the clock report's figures until it is. A new pass will change these figures, since
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, rise and fall apart, counted from an ideal
+edge at the pin because the chip's own driver comes on top. In full pass 3's SS model the rise arcs
+give core_clk 215.8 to 283.9 ps and lane_clk 132.5 to 162.9 ps. With the constraints' BUFx4 at the
+pin they become 247.4 to 316.6 ps and 144.8 to 176.6 ps. The clock report's minimum is higher (262.0
+ps) because it takes each sink's late arrival. A new pass will change these figures, since
 the scan_clk chain to the ring_clk root is still to be matched (the plan's clocking section).
 
 Test
@@ -96,6 +108,7 @@ File                                                  Contents
 ``dsc_encoder_func.sdc``, ``dsc_encoder_shift.sdc``   each mode's constraints as resolved on the block
 ``dsc_encoder.gds``, ``.v``, ``.spef``                layout, netlist without physical-only cells,
                                                       and parasitics
+``dsc_encoder_lane_skew_SS.rpt``, ``_FF.rpt``         the per-lane report of ``make lane-skew``
 ====================================================  ================================================
 
 Each timing model is written with one corner loaded, since with several loaded a generated clock's
@@ -105,5 +118,15 @@ every arc from a port, clock ports included. The chip's own input drivers then c
 the top level. The clock insertion delay of each clock port is given in the model as its
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
 
-The SRAM macros have a typical view only, so every figure of a path through a macro in these models
-is an estimate.
+Each ``fclk[k]`` has one combinational arc from lane_clk, the clock of the lane data's arcs, so a
+generated clock on the block's ``fclk[k]`` pin gives the top the data-to-fclk offset of the per-lane
+report. The models carry no derate. As the only cell of a top with the func port constraints, they
+agree with the flat block within 9 ps for setup at the inputs, 7 ps at the outputs, 11 ps for hold at
+the inputs and 4 ps in the lane window. Hold at the outputs reads up to 22 ps (pix_ready), 16 ps (ring)
+and 30 ps (scan_out) optimistic, since each output arc holds only the late delay. Under the chip's
+derates the port budgets come from the block's sign-off timing (record of the hand-off views).
+
+The SRAM macros have typical-only abstract models, so the clock tree arcs, whose sinks include the
+macros' clock pins, and any arc of a path through a macro are estimates, as each model's comment
+says. The GDS references the macro cells without their layout. The LEF blocks M1 to M9 over the
+whole outline and does not depend on them.
