@@ -23,7 +23,8 @@ FLOW_KEYS = $(FLOW_BUILD)/keys
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*
 
 export SCAN_SKIP_INSTANCES
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# One ORFS step at a time, even under make -j: the steps of one call share their databases.
+ORFS = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_SCRIPTS=$(abspath flow) \
 	NUM_CORES=$(NUM_CORES) RTL_FILES="$(RTL_FILES)" DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
@@ -157,10 +158,14 @@ handoff: $(FLOW_BUILD)/finish.done
 	ls -l $(HANDOFF_DIR)
 
 # Through global placement, then the flow's own checks on the placed database
+# CI places without the timing-driven and routability-driven modes, which took 25 to 30 of CI's
+# minutes: its checks read the constraints, macros, supplies, pins and chains, not the placement's
+# quality. Its 3_3_place_gp.odb is therefore not the one that make place leaves.
 FLOW_PLACED_GP = $(FLOW_RESULTS)/3_3_place_gp.odb
 ci-flow: $(FLOW_BUILD)/floorplan.done
 	. $(FLOW_BUILD)/core_size.env && $(ORFS) FLOW_DIE_AREA="$$FLOW_DIE_AREA" \
-		FLOW_CORE_AREA="$$FLOW_CORE_AREA" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+		FLOW_CORE_AREA="$$FLOW_CORE_AREA" GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 \
+		do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	. $(FLOW_BUILD)/core_size.env && $(ORFS) FLOW_DIE_AREA="$$FLOW_DIE_AREA" FLOW_CORE_AREA="$$FLOW_CORE_AREA" \
 		run RUN_SCRIPT=flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_func CI_ODB=$(FLOW_PLACED_GP) CI_MODE=func
 	. $(FLOW_BUILD)/core_size.env && $(ORFS) FLOW_DIE_AREA="$$FLOW_DIE_AREA" FLOW_CORE_AREA="$$FLOW_CORE_AREA" \
