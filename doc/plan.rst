@@ -178,11 +178,13 @@ the data and the forwarded clock.
 
 Each domain's root has a ``dsc_clock_mux`` that selects scan_clk when ``test_mode`` is 1. The
 scan_clk pin sits beside core_clk at the west centre and reaches the three root muxes over a
-spine of clock buffers, one chain from the pin to each mux. The chains are not matched in delay
-as built, on the reasoning that no scan chain crosses a domain. That reasoning does not hold:
-in shift the functional paths from ring_clk to core_clk are timed as well, and the first stage of
-each synchronizer is no scan flop and captures. Full pass 3 missed hold on them by up to 79 ps, so
-the chain to the ring_clk root must be matched to the core_clk root's (the record of full pass 3).
+spine of clock buffers, one chain from the pin to each mux. In shift the functional paths from
+ring_clk and lane_clk registers to core_clk registers are timed within scan_clk, and the first stage
+of each synchronizer is no scan flop and captures there. The ring_clk tree is far shorter than the
+core_clk tree, so an unmatched chain clocked the ring registers 137 ps early and full pass 3 missed
+hold on those paths by up to 79 ps. The chains to the ring_clk and lane_clk muxes therefore get
+delay stages ahead of the mux until scan_clk reaches their registers with the core_clk registers'
+mean arrival. The stages carry scan_clk only, so func mode does not see them.
 Clock gates are ``dsc_clock_gate`` wrappers with the test enable on ``scan_en``,
 placed where an enable holds for many cycles: the ring's staging registers and the lane logic
 ahead of the output registers between frames. The lane output registers and the forwarded clocks
@@ -264,10 +266,58 @@ flows from west to east::
 - Macros sit flush with the core edge or at least 14 um from it, since narrower rows get no tap
   cells.
 
-Signals route on M1 to M7. The power grid is M1 and M2 rails, M5 and M6 straps, and M8 and M9
-straps with the block's supply pins on M9. Static IR drop is analysed with feed points where the
-chip's bump grid meets the M9 straps, a 40 um grid for each rail, and must stay within 3% of
-0.63 V (about 19 mV) on VDD and on VSS.
+Signals route on M1 to M7.
+
+Power grid
+----------
+
+The grid (``flow/pdn.tcl``) is built so that each layer hands its current to the next one up
+through a via array at every crossing, with no stacked via across a layer that has no strap:
+
+=====  =========  =============  ======================================================
+layer  direction  width, pitch   role
+=====  =========  =============  ======================================================
+M1 M2  rails      18 nm, 0.54    cell rails, tapped by stacks up to M5
+M5     vertical   0.12, 5.4      over the cells; 0.12 every 1.08 um over each SRAM
+M6     horizontal 0.288, 5.4     over the cells; every 2.7 um over each SRAM
+M7     vertical   0.544, 5.4     joins M6 to M8 (signals use under 1% of M7)
+M8     horizontal 1.8, 8         supply only
+M9     vertical   1.8, 8         supply only, the block's pins, one strap under each bump
+=====  =========  =============  ======================================================
+
+Pitches are for each rail, in um. The chip's bumps are on a 40 um grid for each rail, with each
+VSS bump in the middle of a square of VDD bumps (doc/integration.rst, Supply), and sign-off's drop
+analysis feeds each bump to its M9 strap as one point. The limit is 3% of 0.63 V, 18.9 mV, on
+each rail at SS. About half of the 121 mW at SS is in the SRAMs (sign-off counts each macro's
+Liberty power plus the specification's figure for IR analysis), and an SRAM draws up to 8 mA from
+its few hundred square microns, so the straps over the macros are denser than over the cells.
+
+The drop budget comes from the flow's own drop analysis, run with sign-off's feed points,
+instance powers and layer and via resistances on full pass 3's placement, with the resistance of
+every layer from the top down to a given one set to zero in turn. Each row is the worst drop that
+the layers named add:
+
+==================  ===========  ===========  ========
+layers              pass 3 grid  this grid    budget
+==================  ===========  ===========  ========
+M9, V8              63.6 mV      2.2 mV       4 mV
+M8, V7, M7, V6      4.4 mV       0.6 mV       3 mV
+M6, V5              2.7 mV       0.6 mV       2 mV
+M5, V4              12.2 mV      0.6 mV       2 mV
+M4 to V2            1.1 mV       0.9 mV       2 mV
+rails, M1 to V1     8.8 mV       4.6 mV       5 mV
+worst, VDD          92.8 mV      9.5 mV       18 mV
+worst, VSS                       15.8 mV      18 mV
+==================  ===========  ===========  ========
+
+The flow's analysis read 92.8 mV where sign-off read 106 mV on pass 3's routed block, so the budget
+keeps 1 mV in hand. Rows do not add exactly, since each level's worst point is in a different place.
+Pass 3's drop was set by the bump spacing on thin M9 straps (1.6 um every 20 um for each rail, half
+of them with no bump), by the rows beside the SRAMs, where the core grid's M5 stopped at a 1 um halo,
+and by the few M5 straps over each macro. The rows are for VDD. VSS has 24 bumps against VDD's 35,
+and its worst point, at the rate buffers in the south-east corner, is 24 um east of the last VSS
+column, so it reads 15.8 mV and has the least margin. Moving the bump rows by 10 um made it worse
+(17.2 mV).
 
 Clock trees
 -----------
@@ -288,7 +338,15 @@ runs, the macro clock pins and both clock gates come off the tree. After it:
   gate delay after the net as the leaves' registers are one buffer delay after it. The tree
   builder otherwise clocks a gate's registers a whole subtree early (55 ps in full pass 1);
 - each lane's data registers and its forwarded-clock chain go on one leaf buffer of their own;
-- the scan_clk spine replaces the signal buffers that placement repair put on scan_clk.
+- the scan_clk spine replaces the signal buffers that placement repair put on scan_clk, and its
+  chains to the ring_clk and lane_clk muxes get delay stages (see Clocks);
+- test_mode and the scan ports get a buffer at the pin, since port buffering skips inputs held by
+  case analysis and the scan ports are made after it.
+
+The clock rule (``clock_double``) keeps double spacing on M2 to M7 at each layer's own width, on the
+trunk and the spine only. Nets that reach register or macro clock pins use the default rule: on M2
+the double spacing cannot be kept beside a row of flop pins, which left 47 of full pass 3's 50
+routing markers. Hold is repaired in func and in shift after the tree.
 
 ``runs/2026-12-24-clock-tree-trials.rst`` holds the trials that chose these settings.
 
@@ -330,6 +388,9 @@ RTL freeze
 The RTL is frozen at commit ``e627183``, the RTL of placement 2 and of the first pass through the
 whole flow. From here on an RTL change needs a reason from a report, a review finding or a failing
 test, given in its commit message.
+
+One change has been made since, for a failing test: the lane transmitter takes a frame's first word
+together with its start code (``d560136``, the Tests chapter), which adds 64 registers.
 
 The outline is frozen with it (``FLOORPLAN_FROZEN_CORE`` in ``flow/floorplan.mk``):
 
