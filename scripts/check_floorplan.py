@@ -63,15 +63,20 @@ class Checker:
             self.failures.append(message)
 
 
-def check_start_utilization(check, path, target):
+def check_start_utilization(check, path, target, frozen):
     database, block = load(path)
     core = block.getCoreArea()
     core_area = um(block, core.dx()) * um(block, core.dy())
     used = sum(area_um2(block, inst.getMaster()) for inst in block.getInsts()
                if not is_physical(inst.getMaster()))
     utilization = used / core_area
-    check.expect(abs(utilization - target) <= 0.005,
-                 f"start utilization {100 * utilization:.2f}% against {100 * target:.0f}%")
+    # Once the outline is frozen, a later netlist may fill less of it but never more
+    if frozen:
+        check.expect(utilization <= target + 0.005,
+                     f"start utilization {100 * utilization:.2f}% on the frozen outline, at most {100 * target:.0f}%")
+    else:
+        check.expect(abs(utilization - target) <= 0.005,
+                     f"start utilization {100 * utilization:.2f}% against {100 * target:.0f}%")
 
 
 def check_outline(check, block, settings):
@@ -214,7 +219,8 @@ def main():
     check = Checker()
 
     if args.floorplan:
-        check_start_utilization(check, args.floorplan, float(settings["FLOORPLAN_UTILIZATION"]))
+        check_start_utilization(check, args.floorplan, float(settings["FLOORPLAN_UTILIZATION"]),
+                                bool(settings.get("FLOORPLAN_FROZEN_CORE", "").split()))
     _, block = load(args.placed)
     die, core = check_outline(check, block, settings)
     check_macros(check, block, core)
