@@ -129,3 +129,25 @@ file.
      - 50 router markers, 5 counted by sign-off; 144 M6.W.2 in 99 of 494 windows
      - 19,530 (sign-off's cell area)
      - 2026-12-24-full-pass-3.rst
+   * - 2026-12-24
+     - hand-off views of full pass 3
+     - 8813f56
+     - views from the routed database
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2026-12-24-handoff-views.rst
+   * - 2026-12-24
+     - full pass 4
+     - 010c6f6 (flow), d560136 (RTL)
+     - detailed routing started; global route judged by the flow
+     - -56.7 (flow, global route)
+     - -4.86 (flow)
+     - +3.7 (flow, func and shift, after the tree)
+     - 0
+     - not run
+     - 24,767 (synthesis)
+     - 2026-12-24-full-pass-4.rst
