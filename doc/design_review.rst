@@ -136,8 +136,10 @@ that covers it. Bench runs are named as in ``design.json``; ``flow`` runs are re
        hold: sign-off times the functional ring_clk to core_clk paths in shift too, and the
        synchronizers' first stages, which are no scan flops, capture there. In full pass 3
        those paths miss hold by up to 79 ps at SS, since the ring_clk leaves are 137 ps ahead
-       of the core_clk leaves. Open: the chain to the ring_clk root is to be matched to the
-       core_clk root's
+       of the core_clk leaves. The chains to the ring_clk and lane_clk roots now get delay
+       stages until scan_clk reaches their registers with the core_clk registers' mean arrival,
+       and the flow repairs hold in shift: full pass 4's tree stage reads +3.7 ps of shift hold
+       (flow's own figure; sign-off has not yet judged pass 4)
    * - R16
      - "One more group after ready falls" contradicts valid/ready.
      - moderate
@@ -214,3 +216,13 @@ that covers it. Bench runs are named as in ``design.json``; ``flow`` runs are re
      - Wrong for this coding: the chroma level is always the luma level plus one, so the RTL
        counts the level in luma terms exactly; the plan's wording now says so.
      - bench ``test=coding`` (case ``ich``); loop unit test
+   * - P1
+     - Found by sign-off on full pass 3, not by review: the plan's grid (M5 and M6 straps, one
+       1.6 um M8 and M9 strap per rail every 20 um, the SRAMs joined only by the M5 straps over
+       them) drops 16.8% on VDD, against 3%, with the chip's bumps 40 um apart for each rail.
+     - serious
+     - A grid designed to a drop budget by level (the plan, Power grid): M7 straps, M8 and M9
+       straps every 8 um per rail, dense straps over each SRAM, no halo, and each bump column on a
+       strap of its rail.
+     - the flow's own drop analysis on pass 3's placement (9.5 mV VDD, 15.8 mV VSS, record full
+       pass 4); sign-off's ir check on full pass 4's routed block, not yet run
