@@ -84,6 +84,20 @@ The M7 straps took 21% of M7's resource and signals used 1.3% of what is left::
 Repair after global route left setup at -56.7 ps (TNS -4.86 ns at 184 endpoints, all in the loop
 core) and inserted 533 hold buffers.
 
+A one-corner look at the global-route database in OpenSTA (placement parasitics, sign-off's SDC of
+each mode, not a sign-off figure) read setup -47.7 ps at SS in func, and shift hold -10.6 ps at SS
+and -59.0 ps at FF. The FF miss is ``pix_data[4]`` into ``u_front.u_input.entry_data[0][4]``, whose
+capture leaf ``clkbuf_leaf_33_core_clk_root`` adds 99 ps::
+
+    39.6  246.0 ^ clkbuf_7_10__f_core_clk_root/Y (BUFx16f_ASAP7_75t_SL)
+    99.3  345.3 ^ clkbuf_leaf_33_core_clk_root/Y (BUFx8_ASAP7_75t_SL)
+
+That leaf sits at (7.2, 62.9) um, west of the line-store macros, and its parent at (76.4, 32.7) um
+in the channel between two of them, about 100 um of wire away. The setup path's late launch leaf
+is the same kind of outlier. The tree builder's clustering joins registers on both sides of the
+line-store row to one parent, so the next pass needs the leaves west of that row (and any other
+leaf far from its parent) re-hung on a tree net beside them before the repair.
+
 Detailed route
 --------------
 
