@@ -71,6 +71,105 @@ proc clock_buffer {block master inst_name net_name x y input} {
   return $inst
 }
 
+# Leaves hung far from their parents
+# The tree builder places a branch buffer that falls on a macro at the nearest free site, which can lie
+# across a row of macros from the leaves it drives: in full pass 4 clkbuf_leaf_33 at (7.2, 62.9) hung on a
+# buffer at (76.4, 32.7), across the line-store row, and its registers were clocked 99 ps late at FF. A leaf
+# whose parent buffer stands more than 50 um away (x plus y) is moved to the nearest net of the same tree
+# at the same depth whose buffer is at least 30 um nearer, so that it keeps its number of stages. A net
+# takes at most two such leaves.
+proc clock_depth {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver [clock_driver $net]
+    if {$driver eq ""} {
+      return [list "" $depth]
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return [list [$inst getName] $depth]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return [list "" $depth]
+}
+set leaf_far [expr {50 * $dbu}]
+set leaf_gain [expr {30 * $dbu}]
+set leaf_limit 2
+set leaf_nets {}
+set tree_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [clock_driver $net]
+  if {$driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+      incr registers
+    }
+  }
+  set key [clock_depth $net]
+  if {$registers} {
+    lappend leaf_nets $net
+  } else {
+    dict lappend tree_nets $key $net
+  }
+}
+set leaf_moves 0
+set leaf_added {}
+set leaf_distances {}
+foreach net $leaf_nets {
+  set leaf [[clock_driver $net] getInst]
+  set parent [clock_parent $net]
+  set parent_driver [clock_driver $parent]
+  if {$parent_driver eq "" || ![string match BUF* [[[$parent_driver getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [$leaf getLocation] leaf_x leaf_y
+  lassign [[$parent_driver getInst] getLocation] parent_x parent_y
+  set distance [expr {abs($leaf_x - $parent_x) + abs($leaf_y - $parent_y)}]
+  lappend leaf_distances [expr {$distance / double($dbu)}]
+  if {$distance <= $leaf_far} {
+    continue
+  }
+  set best ""
+  set best_distance $distance
+  set key [clock_depth $parent]
+  set candidates [expr {[dict exists $tree_nets $key] ? [dict get $tree_nets $key] : {}}]
+  foreach candidate $candidates {
+    if {$candidate eq $parent || [dict exists $leaf_added [$candidate getName]]
+        && [dict get $leaf_added [$candidate getName]] >= $leaf_limit} {
+      continue
+    }
+    lassign [[[clock_driver $candidate] getInst] getLocation] x y
+    set candidate_distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$candidate_distance < $best_distance} {
+      set best $candidate
+      set best_distance $candidate_distance
+    }
+  }
+  if {$best eq "" || $distance - $best_distance < $leaf_gain} {
+    puts [format "Clock tree: %s stays %.1f um from its parent %s" [$leaf getName] [expr {$distance / double($dbu)}] [$parent getName]]
+    continue
+  }
+  set input [$leaf findITerm A]
+  $input disconnect
+  $input connect $best
+  dict incr leaf_added [$best getName]
+  incr leaf_moves
+  puts [format "Clock tree: %s moved from %s (%.1f um) to %s (%.1f um)" [$leaf getName] [$parent getName] \
+    [expr {$distance / double($dbu)}] [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+set leaf_distances [lsort -real $leaf_distances]
+if {[llength $leaf_distances]} {
+  puts [format "Clock tree: %d leaves, parent distance median %.1f um, 95th %.1f um, largest %.1f um; %d moved" \
+    [llength $leaf_distances] [lindex $leaf_distances [expr {[llength $leaf_distances] / 2}]] \
+    [lindex $leaf_distances [expr {[llength $leaf_distances] * 95 / 100}]] [lindex $leaf_distances end] $leaf_moves]
+}
+
 # A clock driver of its own for each macro clock pin: a BUFx16f in SLVT on the input net of the leaf that
 # most of the pin's channel registers hang on, placed at the pin. The buffer stands level with the leaf's
 # own buffer, and the pin's 25 fF stays off the registers' leaf. Only registers of the pin's own clock count.
