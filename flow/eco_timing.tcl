@@ -1,0 +1,131 @@
+# ECO on the routed database: setup by resizing cells, hold by delay buffers in func and in shift, on
+# parasitics extracted from the routed wires; then the cells that changed are legalized and their nets
+# routed again. Run by `make eco-timing` on a copy of the routed database in its own work folder.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set block [ord::get_db_block]
+
+# Shift mode as the clock-tree stage times it (flow/cts_post.tcl, proc timing_mode): scan_clk as the shift
+# constraints define it and test_mode at 1; the ports keep their functional delays.
+proc eco_mode {mode} {
+  if {$mode eq "shift"} {
+    create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+    set_clock_uncertainty -setup 40 [get_clocks scan_clk]
+    set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+    set_propagated_clock [get_clocks scan_clk]
+    set_case_analysis 1 [get_ports test_mode]
+  } else {
+    set_case_analysis 0 [get_ports test_mode]
+    if {[llength [get_clocks -quiet scan_clk]]} {
+      delete_clock [get_clocks scan_clk]
+    }
+  }
+}
+
+define_process_corner -ext_model_index 0 X
+proc eco_extract {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/5_route_eco_pre.spef
+  write_spef $spef
+  read_spef $spef
+}
+
+proc eco_report {label} {
+  puts "ECO $label:"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+}
+
+# Each cell's master, place and nets, to find what the repair changed
+proc eco_signature {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr {$net eq "NULL" ? "-" : [$net getName]}]
+  }
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+}
+
+eco_extract
+eco_mode func
+eco_report "before, func"
+eco_mode shift
+eco_report "before, shift"
+
+remove_fillers
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [eco_signature $inst]
+}
+
+# Setup in func by sizing, threshold-voltage and pin swaps only: no new buffers or clones, whose wires
+# would each need a new route
+eco_mode func
+repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+  -repair_tns 100 -verbose
+# Hold in func and then in shift, with the clock-tree stage's margin
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -verbose
+eco_mode shift
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -verbose
+eco_mode func
+
+# Only new and resized cells move in legalization: the rest are locked around it
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [dict get $before $name] eq [eco_signature $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Every net of a cell that is new, resized, moved or reconnected loses its wires and is routed again
+set changed_nets {}
+set changed_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [eco_signature $inst]} {
+    continue
+  }
+  incr changed_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+puts "ECO: $changed_cells cells changed, [dict size $changed_nets] nets to route again"
+
+global_route -start_incremental
+dict for {name net} $changed_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL" && $wire ne ""} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt \
+  -droute_end_iter $::env(ECO_END_ITERATION) -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+source [file join [file dirname [info script]] global_connect.tcl]
+check_placement -verbose
+
+eco_extract
+eco_mode func
+eco_report "after, func"
+eco_mode shift
+eco_report "after, shift"
+eco_mode func
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
