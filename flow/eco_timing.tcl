@@ -1,6 +1,6 @@
-# ECO on the routed database: setup by resizing cells, hold by delay buffers in func and in shift, on
-# parasitics extracted from the routed wires; then the cells that changed are legalized and their nets
-# routed again. Run by `make eco-timing` on a copy of the routed database in its own work folder.
+# ECO on the routed database: slew by repair_design, setup by resizing cells, hold by delay buffers in
+# func and in shift, on parasitics extracted from the routed wires; then the cells that changed are
+# legalized and their nets routed again. Run by `make eco-timing` on a copy of the routed database in its own work folder.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -59,6 +59,10 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [eco_signature $inst]
 }
+
+# Slew and capacitance first: full pass 5's routed block had 9 signal pins over the 320 ps slew limit,
+# the worst at the inputs of two gates that global route's repair had cloned
+repair_design -verbose
 
 # Setup in func by sizing, threshold-voltage and pin swaps only: no new buffers or clones, whose wires
 # would each need a new route
