@@ -114,7 +114,10 @@ that covers it. Bench runs are named as in ``design.json``; ``flow`` runs are re
        parasitics only (core_clk 274 to 334 ps, lane_clk 170 to 190 ps in func; record clock
        tree trials, run W). Routed and extracted in full pass 3, the same report passes in both
        modes: core_clk 262 to 317 ps in func and 283 to 338 ps in shift, 54.6 ps of skew;
-       lane_clk 20.7 ps of skew, at most 281 ps
+       lane_clk 20.7 ps of skew, at most 281 ps.
+       Full pass 5, routed and extracted: core_clk 255.7 to 304.4 ps in func and 271.6 to
+       320.2 ps in shift, 48.7 ps of skew; lane_clk 24.6 ps, at most 307.6 ps; ``make slvt``
+       12.9%; sign-off's clocks check passes (record full pass 5).
    * - R14
      - Every macro input needs 55 ps of hold at FF, and the stock tree clocks macros early.
      - moderate
@@ -138,8 +141,11 @@ that covers it. Bench runs are named as in ``design.json``; ``flow`` runs are re
        those paths miss hold by up to 79 ps at SS, since the ring_clk leaves are 137 ps ahead
        of the core_clk leaves. The chains to the ring_clk and lane_clk roots now get delay
        stages until scan_clk reaches their registers with the core_clk registers' mean arrival,
-       and the flow repairs hold in shift: full pass 4's tree stage reads +3.7 ps of shift hold
-       (flow's own figure; sign-off has not yet judged pass 4)
+       and the flow repairs hold in shift. Sign-off on full pass 5 (record full pass 5): no
+       ring_clk to core_clk path misses hold in shift any more; shift hold misses by 23.8 ps at
+       FF and 11.7 ps at TT at 22 and 3 endpoints, all from ``ring_in_data`` and ``scan_in``
+       ports, whose shift input delays count from a lane_clk register's clock pin that the flow's
+       shift repair does not use (it keeps the functional port delays)
    * - R16
      - "One more group after ready falls" contradicts valid/ready.
      - moderate
@@ -225,4 +231,5 @@ that covers it. Bench runs are named as in ``design.json``; ``flow`` runs are re
        straps every 8 um per rail, dense straps over each SRAM, no halo, and each bump column on a
        strap of its rail.
      - the flow's own drop analysis on pass 3's placement (9.5 mV VDD, 15.8 mV VSS, record full
-       pass 4); sign-off's ir check on full pass 4's routed block, not yet run
+       pass 4); sign-off's ir check on full pass 5's routed block passes: VDD 13.4 mV (2.13%),
+       VSS 18.1 mV (2.87%) against 3%, and its drc check finds no M6.W.2 (record full pass 5)

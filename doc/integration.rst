@@ -64,25 +64,82 @@ launched each bit. The port budgets of the plan chapter count from each clock's 
 the registers, so the chip's clock at the pin may be taken as ideal to that extent.
 
 Insertion delay from the pin at SS on the routed and extracted block (``make clock-report``, no
-derate; record full pass 3). ``ring_clk`` has no insertion limit and is not in the report; its
-leaves sit about 190 ps from scan_clk in shift in this pass (sign-off's worst hold path).
+derate; record full pass 5). ``ring_clk`` has no insertion limit and is not in the report.
 
 ==========  ======  ==================  =========
 clock       mode    insertion           skew
 ==========  ======  ==================  =========
-core_clk    func    262.0 to 316.6 ps   54.6 ps
-lane_clk    func    155.9 to 176.6 ps   20.7 ps
-scan_clk    shift   283.3 to 337.9 ps   54.6 ps (core_clk tree)
-scan_clk    shift   260.6 to 281.3 ps   20.7 ps (lane_clk tree)
+core_clk    func    255.7 to 304.4 ps   48.7 ps
+lane_clk    func    154.7 to 179.3 ps   24.6 ps
+scan_clk    shift   271.6 to 320.2 ps   48.7 ps (core_clk tree)
+scan_clk    shift   283.0 to 307.6 ps   24.6 ps (lane_clk tree)
 ==========  ======  ==================  =========
+
+Each lane's data reaches the pins within -23.4 to +3.2 ps of its fclk[k] edge at SS and -9.9 to
++7.4 ps at FF (``make lane-skew``, full pass 5), against ±35 ps.
 
 The Liberty models of the hand-off views carry each clock port's insertion as its
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, rise and fall apart, counted from an ideal
 edge at the pin because the chip's own driver comes on top. In full pass 3's SS model the rise arcs
-give core_clk 215.8 to 283.9 ps and lane_clk 132.5 to 162.9 ps. With the constraints' BUFx4 at the
-pin they become 247.4 to 316.6 ps and 144.8 to 176.6 ps. The clock report's minimum is higher (262.0
-ps) because it takes each sink's late arrival. A new pass will change these figures, since
-the scan_clk chain to the ring_clk root is still to be matched (the plan's clocking section).
+gave core_clk 215.8 to 283.9 ps and lane_clk 132.5 to 162.9 ps, and with the constraints' BUFx4 at
+the pin 247.4 to 316.6 ps and 144.8 to 176.6 ps, since the clock report takes each sink's late
+arrival. The views of full pass 5 come from its final database (``make handoff``); their arcs were
+not compared with the clock report in this pass.
+
+Port budgets
+------------
+
+Each budget is the part of the clock period that the chip may spend outside the block, counted
+from the clock's mean arrival at the block's registers (the plan, Budgets at the ports). The same
+budgets hold in ``func``; in ``shift`` the scan ports and ``ring_in_*`` are timed against
+``scan_clk`` at 10 ns, with input delays counted from a register's clock pin (the shift
+constraints, ``dsc_encoder_shift.sdc`` of the views).
+
+============  ===========================================================================
+port          budget
+============  ===========================================================================
+pix_*         450 ps outside at the input, register at the pin
+pix_ready     500 ps outside, from a register at the pin
+ring_in_*     4 ns outside, at 10 ns
+ring_out_*    5 ns outside, from a register
+lane_*        within 35 ps of fclk[k] at SS and FF, 8 ps of it uncertainty
+============  ===========================================================================
+
+Resets
+------
+
+Each domain has its own active-low reset, taken in through a two-flop synchronizer for both edges,
+with its clock running. The interface chapter gives what each reset does alone; in short:
+
+============  =================  ============================================================
+reset         minimum length     first access after the pin rises
+============  =================  ============================================================
+core_rst_n    16 core_clk        ``pix_ready`` is low until the 3rd ``core_clk`` edge
+lane_rst_n    16 lane_clk        ``lane_valid`` stays low until the next frame
+ring_rst_n    8 ring_clk         a packet may begin at the 6th ``ring_clk`` edge
+============  =================  ============================================================
+
+The resets need no order. A core reset alone discards frames until a new parameter commit; a lane
+reset alone drops the frame in progress, and the core resumes at the next ``pix_sof``; a ring
+reset alone clears the staging registers while a frame in progress continues.
+
+Power
+-----
+
+At SS, on the bench's workload frame at 800 MHz, sign-off reads 120.0 mW (full pass 5). The SRAM
+macros' share is an estimate from their abstract models.
+
+Misses that stand
+-----------------
+
+Full pass 5 is not signed off. Its misses, each in the sign-off pending list:
+
+- setup in func at SS: -79.6 ps at 204 of 27,177 endpoints, all inside the loop core, so no port
+  budget is involved;
+- hold in shift: -23.8 ps at FF and -11.7 ps at TT at ``ring_in_data`` and ``scan_in`` inputs,
+  and -0.5 ps at FF at two scan inputs inside the loop core in func: the shift-mode input hold
+  budget at ``ring_in_*`` and ``scan_in`` is not yet met by the block alone;
+- slew: 9 internal signal pins over 320 ps (worst 402 ps at FF).
 
 Test
 ----

@@ -151,3 +151,14 @@ file.
      - not run
      - 24,767 (synthesis)
      - 2026-12-24-full-pass-4.rst
+   * - 2026-12-24
+     - full pass 5
+     - 3a9cfd1 (flow), f64885c (final step), d560136 (RTL)
+     - final database; sign-off by groups, own checks
+     - -79.6
+     - -7.13
+     - -23.8 (shift FF); func -0.5 at FF
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 18,936 (sign-off's cell area)
+     - 2026-12-24-full-pass-5.rst

@@ -6,60 +6,62 @@ three-pixel group a cycle (2.4 Gpixel/s), and sends each slice's stream over its
 source-synchronous lanes. Parameters arrive over an 8-bit register ring. The block holds 14 SRAM
 macros and is signed off in two modes, `func` and `shift`, at SS and FF.
 
-![routed layout, full pass 3](runs/2026-12-24-full-pass-3.png)
+![routed layout, full pass 5: cells, SRAM macros and the M5 to M9 straps](runs/2026-12-24-full-pass-5.png)
 
-The block is **not signed off**. The figures in the table come from full pass 3
-(`runs/2026-12-24-full-pass-3.rst`, flow of `12605f0`, RTL of `e627183`), the last pass that sign-off
-judged, unless a row names another run. Sign-off ran every check on that routed database, in six groups side by
-side rather than as one `make signoff` run. Full pass 4 (`runs/2026-12-24-full-pass-4.rst`, RTL of
-`d560136`, flow of `010c6f6`) carries the fixes for pass 3's misses: a new power grid, the clock
-rule on the trunk only, matched scan_clk chains with hold repair in shift, and buffers at the test
-and scan ports. It reached detailed routing, and sign-off has not judged it yet.
+The block is **not signed off**. The figures in the table come from full pass 5
+(`runs/2026-12-24-full-pass-5.rst`): RTL of `d560136`, flow of `3a9cfd1` with the final step of
+`f64885c`, built from synthesis on a new machine and judged by `signoff` in groups side by side
+(timing, layout, decks, logic, gatesim) and by `make own-checks`, not yet in one whole `make signoff`
+run. Rows that name another run come from it.
 
 | target (SS, 0.63 V, 100 C unless stated) | specification | measured | run, commit |
 |---|---|---|---|
 | pixel rate, workload frame | 2,400 Mpixel/s | 2,400 | bench `test=workload`, `d560136` |
-| core_clk setup, 1.25 ns, 30 ps uncertainty, 5% OCV | slack >= 0 | -7.3 ps at SS (23 of 27,044 endpoints, func); pass 4 after global route, flow's own figure: -56.7 ps | full pass 3, sign-off; full pass 4 |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | func met; shift -79.1 ps at SS, -57.6 ps at FF (ring_clk to core_clk); pass 4 repairs shift in the flow (+3.7 ps after the tree) | full pass 3, sign-off; full pass 4 |
-| core_clk skew, insertion delay | 80 ps, 350 ps | 54.6 ps; 316.6 ps func, 337.9 ps shift | full pass 3, own clock report |
-| lane_clk skew, insertion delay | 80 ps, 350 ps | 20.7 ps; 176.6 ps func, 281.3 ps shift | full pass 3, own clock report |
-| lane data to fclk[k] at the pins, SS and FF | within ±35 ps | -22.3 to +5.6 ps at SS, -9.0 to +9.3 ps at FF | full pass 3, own script |
-| scan chains | 16, shift through | 16 of 16 pass the shift simulation | full pass 3 |
-| SLVT share of standard cells | at most 32% | 13.5% | full pass 3 |
-| outline | rectangle, aspect at most 1.5 | 252.72 x 180.63 um core, 257.04 x 184.95 um die, 1.40 | full pass 3 and 4 |
-| start utilization | 56% at RTL freeze | 56.03% at `e627183`; 54.97% with the netlist of `d560136` on the same outline | full pass 3, full pass 4 |
-| signal layers | M1 to M7, M8 and M9 power | M2 to M7; 50 router markers, 5 by sign-off's count, 2 of them shorts | full pass 3 |
-| static IR drop per rail | at most 3% | 16.77% VDD, 13.49% VSS (sign-off); new grid by the flow's own analysis on pass 3's placement: 9.5 mV (1.5%) VDD, 15.8 mV (2.5%) VSS | full pass 3, sign-off; plan, Power grid |
-| power at SS | (no target) | 121.0 mW, of which 65.8 mW in the SRAMs (estimate from their abstract models) | full pass 3, sign-off |
-| DRC, LVS | clean | 144 M6.W.2 markers in 99 of 494 windows; LVS sees the two shorts | full pass 3, sign-off |
-| cells | planned 145,000 (the estimate of 49,000 instances corrected to the frozen RTL at 2 slices); bar 290,000 | 145,120 synthesized, 154,586 routed; 140,283 synthesized at `d560136` | synthesis, full pass 3 and 4 |
+| core_clk setup, 1.25 ns, 30 ps uncertainty, 5% OCV | slack >= 0 | **-79.6 ps** at 204 of 27,177 endpoints (func, SS), all in the loop core | full pass 5, sign-off |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | func: -0.5 ps at FF (2 endpoints); shift: **-23.8 ps** at FF, -11.7 ps at TT, met at SS (ring_in_data and scan_in inputs) | full pass 5, sign-off |
+| clocks: slew, skew at the ports, propagation | sign-off's clocks check | pass | full pass 5, sign-off |
+| core_clk skew, insertion delay | 80 ps, 350 ps | 48.7 ps; 255.7 to 304.4 ps func, 271.6 to 320.2 ps shift | full pass 5, own clock report |
+| lane_clk skew, insertion delay | 80 ps, 350 ps | 24.6 ps; 154.7 to 179.3 ps func, 283.0 to 307.6 ps shift | full pass 5, own clock report |
+| lane data to fclk[k] at the pins, SS and FF | within ±35 ps | -23.4 to +3.2 ps at SS, -9.9 to +7.4 ps at FF | full pass 5, own script |
+| scan chains | 16, shift through | 16 of 16 pass the shift simulation | full pass 5 |
+| slew, capacitance, port buffers | Liberty's and the SDC's limits | **9 signal pins** over 320 ps at SS and FF, worst 402 ps at FF; every port buffered | full pass 5, sign-off |
+| SLVT share of standard cells | at most 32% | 12.9% of 150,607 cells | full pass 5 |
+| outline | rectangle, aspect at most 1.5 | 252.72 x 180.63 um core, 257.04 x 184.95 um die (47,540 um2), 1.40 | full pass 5 |
+| start utilization | 56% at RTL freeze | 56.03% at `e627183`; 54.97% with the netlist of `d560136` on the same outline | full pass 3, full pass 5 |
+| signal layers | M1 to M7, M8 and M9 power | M2 to M7; 0 router markers; sign-off's routing check passes | full pass 5 |
+| static IR drop per rail | at most 3% | VDD 13.4 mV (2.13%), VSS 18.1 mV (2.87%); worst at the east edge, beyond the last VSS bump column (drop map: `runs/2026-12-24-full-pass-5-vss-drop.png`) | full pass 5, sign-off |
+| power at SS | (no target) | 120.0 mW (estimate: the SRAMs' power comes from their abstract models) | full pass 5, sign-off |
+| DRC, LVS | clean | DRC passes (no class beyond those that stock blocks break, on 99 of 494 windows); LVS passes | full pass 5, sign-off |
+| cells | planned 145,000 (the estimate of 49,000 instances corrected to the frozen RTL at 2 slices); bar 290,000 | 140,283 synthesized, 150,607 routed | full pass 5 |
 
 What is closed: the function (the bench's twelve runs pass against the bit-exact model, including
 each reset alone, together and at its minimum length, across the crossings' handshakes and from a
 random start; the table of reset cases in the plan's Tests chapter lists one case covered only in
-part), the pixel
-rate, mutants (the one survivor is reasoned, not proved, to change no output), coverage
-(`signoff --only coverage,mutants` at `d560136`), and on pass 3's routed block sign-off's size, rtl,
-structure, equiv, crossings, gatesim (24 of 24), placement, grid, macros, power, parasitics,
-corners, constrained, exceptions and sdc checks, and the project's scan, reset, lane-window,
-clock, SLVT and outline checks.
+part), the pixel rate, mutants (the one survivor is reasoned, not proved, to change no output),
+coverage (`signoff --only coverage,mutants` at `d560136`), and on pass 5's routed block sign-off's
+size, rtl, structure, equiv, crossings, gatesim (24 of 24), placement, grid, macros, routing, power,
+ir, drc, lvs, corners, parasitics, clocks, constrained, exceptions and sdc checks, and the project's twelve own
+checks (scan, reset, lane window, clock report, SLVT share and outline, each beside the case that
+must make it fail).
 
-What is open, each in `signoff/pending` with its figure and cause: setup, hold in shift, clock
-slew, the electrical checks, IR drop, DRC, LVS and the routing markers, all as pass 3's sign-off
-found them. Pass 4 addresses each of them, and its own figures are in its record. Its setup is
-worse than pass 3's: the one RTL change since freeze (a failing reset test, doc/plan.rst, Tests)
-resynthesized the netlist with a different mapping, and the new clock tree clocks the worst loop
-core paths' launch registers about 110 ps after their capture registers. The goals and record
-checks have not been judged in a whole `make signoff` run. The SRAM macros have abstract,
-typical-only models, so every figure that rests on them (their timing, their power in the drop
-analysis, their pins and blockages) is an estimate.
+What is open, each in `signoff/pending` with its figure and cause: setup, hold, and the slew of nine signal pins. The setup miss is the
+loop core's rate-control arithmetic: about 35 cells and 1.21 ns of data path from `p_residual` to
+`ring_state` against the 1.25 ns period, after the one RTL change since freeze (a failing reset
+test) resynthesized the netlist with a slower mapping (full pass 3 missed by 7.3 ps on the earlier
+netlist). The shift hold miss is at the `ring_in_data` and `scan_in` inputs, which the flow's shift repair times with
+their functional delays. A timing ECO stage on the routed database (`make eco-timing`) is written
+and has run only up to its reroute, on placement parasitics. The goals and record checks have not
+been judged in a whole `make signoff` run. The SRAM macros have abstract, typical-only models, so
+every figure that rests on them (their timing, their power in the drop analysis, their pins and
+blockages) is an estimate.
 
 CI ran in about 21 minutes on a clean clone at 3 threads (17 min 48 s to the floorplan check on a
 busy machine), against 46 to 54 minutes before, now that CI's global placement leaves out the
-timing-driven and routability-driven modes. Detailed routing peaked at 47.5 GB at 14 threads in
-pass 3, so it runs at 12 threads and stops after eight iterations. The hand-off views (`make
-handoff`) were written from pass 3's routed database, and two runs of them are byte-identical
-(`runs/2026-12-24-handoff-views.rst`).
+timing-driven and routability-driven modes. Detailed routing runs at 12 threads and stops after
+eight iterations; in pass 5 it ended with no marker after seven, in 1 h 44, and peaked at 46.6 GiB
+of the machine's 47.2 GiB, which leaves no margin (record of full pass 5). The hand-off views
+(`make handoff`) were written from pass 5's final database; two runs of the views on pass 3's
+database were byte-identical (`runs/2026-12-24-handoff-views.rst`).
 One bench run (`test=mpp`) uses an 83 MHz lane clock, below the specified 625 MHz, to make words
 wait in the word buffers.
 
