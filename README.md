@@ -69,7 +69,10 @@ wait in the word buffers.
 
 There is no release yet. Release 1.0 is to be the commit whose whole `make signoff` run, from a
 clean checkout, gives SIGNOFF PASS; `signoff run signoff/dsc_encoder.toml --release` has not been
-run, since the block is not signed off.
+run, since the block is not signed off. Until then the best routed database is full pass 5's, and
+`make handoff` at this commit builds the hand-off views and the per-lane skew report from it
+(`build/handoff/`; its lane windows are in the table above). Those views carry pass 5's misses:
+setup, shift-mode input hold and nine slew pins.
 
 ## Tools
 
