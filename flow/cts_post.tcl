@@ -681,6 +681,8 @@ foreach mux_pin $mux_pins {
 foreach inst $::spine_cells {
   $inst setDoNotTouch 1
 }
+# The delay stages came after the supplies were connected above
+source [file join [file dirname [info script]] global_connect.tcl]
 
 # Clock routing rule
 # Double spacing on the trunk and the spine, at each layer's own width: the signal layers are RECTONLY, and
