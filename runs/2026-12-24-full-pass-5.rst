@@ -183,6 +183,15 @@ parent (this pass, -79.6 ps at sign-off). None of them reached the cause that th
 show, which is the data path of the resynthesized loop core; the next attempts are sizing on the
 routed block (``make eco-timing``) and the loop core's mapping in synthesis.
 
+Hand-off views
+--------------
+
+``make handoff`` ran on the second final database and wrote every view into ``build/handoff/``
+(Liberty at SS, TT and FF, the abstract LEF, the SDC of each mode, GDS, netlist, SPEF and the
+per-lane reports, whose windows are those of the own checks above). The models were not compared
+with the flat block's timing in this pass; the record of the hand-off views gives that comparison
+on full pass 3's database.
+
 What was not run
 ----------------
 
