@@ -33,7 +33,8 @@ FLOORPLAN_INPUTS = $(FLOW_KEYS)/netlist.key flow/config.mk flow/floorplan.mk flo
 	flow/scan_replace.tcl flow/pins.tcl flow/macro_place.tcl flow/pdn.tcl skip="$(SCAN_SKIP_INSTANCES)"
 PLACE_INPUTS = $(FLOW_KEYS)/floorplan.key flow/config.mk flow/scan_stitch.tcl flow/global_connect.tcl \
 	flow/place_repair.tcl
-CTS_INPUTS = $(FLOW_KEYS)/place.key flow/config.mk flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl $(wildcard constraints/*.sdc)
+CTS_INPUTS = $(FLOW_KEYS)/place.key flow/config.mk flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl \
+	flow/timing_mode.tcl $(wildcard constraints/*.sdc)
 GRT_INPUTS = $(FLOW_KEYS)/cts.key flow/backend.mk
 # Detailed routing stops after eight iterations. Full pass 2 had levelled out at 71 markers by the sixth,
 # and the stock iterations after the eighth filled 48 GB and 24 GB of swap; the leftovers go to the ECO.

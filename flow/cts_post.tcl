@@ -561,25 +561,9 @@ foreach port [$block getBTerms] {
 }
 puts "Clock tree: $port_buffers test and scan ports buffered"
 
-# Modes for timing
-# Shift mode is the flow's constraints with test_mode at 1 and scan_clk as defined in the shift
-# constraints. Those are not read here, since their port delays refer to a register's clock pin, and such
-# an input delay cannot be replaced or removed afterwards. The ports keep their functional delays in shift.
+# Modes for timing: func, and shift with scan_clk and test_mode at 1 (flow/timing_mode.tcl)
 set ::clock_tree_built 1
-proc timing_mode {mode} {
-  if {$mode eq "shift"} {
-    create_clock -name scan_clk -period 10000 [get_ports scan_clk]
-    set_clock_uncertainty -setup 40 [get_clocks scan_clk]
-    set_clock_uncertainty -hold 8 [get_clocks scan_clk]
-    set_propagated_clock [get_clocks scan_clk]
-    set_case_analysis 1 [get_ports test_mode]
-  } else {
-    set_case_analysis 0 [get_ports test_mode]
-    if {[llength [get_clocks -quiet scan_clk]]} {
-      delete_clock [get_clocks scan_clk]
-    }
-  }
-}
+source [file join [file dirname [info script]] timing_mode.tcl]
 read_sdc $::env(FLOW_SDC_FILE)
 # With both corners loaded, a forwarded clock's latency mixes them, so the flow sees each lane's data
 # against a strobe of the other corner, and hold repair then fails on the dont_touch lane registers. Repair

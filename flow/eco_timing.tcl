@@ -1,27 +1,14 @@
 # ECO on the routed database: slew by repair_design, setup by resizing cells, hold by delay buffers in
 # func and in shift, on parasitics extracted from the routed wires; then the cells that changed are
-# legalized and their nets routed again. Run by `make eco-timing` on a copy of the routed database in its own work folder.
+# legalized and their nets routed again. Run by `make eco-timing` on a copy of the routed database in
+# its own work folder.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
 
-# Shift mode as the clock-tree stage times it (flow/cts_post.tcl, proc timing_mode): scan_clk as the shift
-# constraints define it and test_mode at 1; the ports keep their functional delays.
-proc eco_mode {mode} {
-  if {$mode eq "shift"} {
-    create_clock -name scan_clk -period 10000 [get_ports scan_clk]
-    set_clock_uncertainty -setup 40 [get_clocks scan_clk]
-    set_clock_uncertainty -hold 8 [get_clocks scan_clk]
-    set_propagated_clock [get_clocks scan_clk]
-    set_case_analysis 1 [get_ports test_mode]
-  } else {
-    set_case_analysis 0 [get_ports test_mode]
-    if {[llength [get_clocks -quiet scan_clk]]} {
-      delete_clock [get_clocks scan_clk]
-    }
-  }
-}
+# func and shift as the clock-tree stage times them
+source [file join [file dirname [info script]] timing_mode.tcl]
 
 define_process_corner -ext_model_index 0 X
 proc eco_extract {} {
@@ -49,9 +36,9 @@ proc eco_signature {inst} {
 }
 
 eco_extract
-eco_mode func
+timing_mode func
 eco_report "before, func"
-eco_mode shift
+timing_mode shift
 eco_report "before, shift"
 
 remove_fillers
@@ -66,14 +53,14 @@ repair_design -verbose
 
 # Setup in func by sizing, threshold-voltage and pin swaps only: no new buffers or clones, whose wires
 # would each need a new route
-eco_mode func
+timing_mode func
 repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
   -repair_tns 100 -verbose
 # Hold in func and then in shift, with the clock-tree stage's margin
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -verbose
-eco_mode shift
+timing_mode shift
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -verbose
-eco_mode func
+timing_mode func
 
 # Only new and resized cells move in legalization: the rest are locked around it
 set locked {}
@@ -125,11 +112,11 @@ source [file join [file dirname [info script]] global_connect.tcl]
 check_placement -verbose
 
 eco_extract
-eco_mode func
+timing_mode func
 eco_report "after, func"
-eco_mode shift
+timing_mode shift
 eco_report "after, shift"
-eco_mode func
+timing_mode func
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
