@@ -122,31 +122,28 @@ $(FLOW_BUILD)/finish.done: $(FLOW_KEYS)/finish.key
 		FLOW_CORE_AREA="$$FLOW_CORE_AREA" do-gds
 	touch $@
 
-# ECO of the router's last markers, on a copy of the routed database in its own work folder. Not yet a
-# stage of the flow: its first run stopped with DRT-1231 (record full pass 3).
-ECO_WORK = $(abspath build/eco)
-ECO_RESULTS = $(ECO_WORK)/results/asap7/dsc_encoder/base
+# An ECO runs on a copy of the routed database in a work folder of its own: $(call eco_run,FOLDER,SCRIPT,
+# LOG STEM,MORE ORFS VARIABLES). Neither ECO is yet a stage ahead of the final database.
+define eco_run
+	mkdir -p $(1)/results/asap7/dsc_encoder/base $(1)/logs/asap7/dsc_encoder/base $(1)/reports/asap7/dsc_encoder/base
+	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(1)/results/asap7/dsc_encoder/base/
+	. $(FLOW_BUILD)/core_size.env && $(ORFS) WORK_HOME=$(1) FLOW_DIE_AREA="$$FLOW_DIE_AREA" \
+		FLOW_CORE_AREA="$$FLOW_CORE_AREA" run RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(3) $(4)
+endef
+
+# ECO of the router's last markers (flow/eco_route.tcl): its first run stopped with DRT-1231 (record
+# full pass 3).
 .PHONY: eco-route
 eco-route: $(FLOW_BUILD)/route.done
-	mkdir -p $(ECO_RESULTS) $(ECO_WORK)/logs/asap7/dsc_encoder/base $(ECO_WORK)/reports/asap7/dsc_encoder/base
-	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/
-	. $(FLOW_BUILD)/core_size.env && $(ORFS) WORK_HOME=$(ECO_WORK) FLOW_DIE_AREA="$$FLOW_DIE_AREA" \
-		FLOW_CORE_AREA="$$FLOW_CORE_AREA" run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco \
-		ECO_DRC_REPORT=$(FLOW_WORK)/reports/asap7/dsc_encoder/base/5_route_drc.rpt ECO_END_ITERATION=8
+	$(call eco_run,$(abspath build/eco),flow/eco_route.tcl,5_4_eco,\
+		ECO_DRC_REPORT=$(FLOW_WORK)/reports/asap7/dsc_encoder/base/5_route_drc.rpt ECO_END_ITERATION=8)
 
-# ECO of setup and hold on a copy of the routed database, in its own work folder: cells resized for setup,
-# delay buffers for hold in func and in shift, on extracted parasitics, and the nets of every changed cell
-# routed again (flow/eco_timing.tcl). Its result is build/eco-timing's 5_route.odb; sign-off reads it
-# with -D layout= pointing there. Not yet a stage ahead of the final database.
-ECO_TIMING_WORK = $(abspath build/eco-timing)
-ECO_TIMING_RESULTS = $(ECO_TIMING_WORK)/results/asap7/dsc_encoder/base
+# ECO of setup and hold (flow/eco_timing.tcl): cells resized for setup, delay buffers for hold in func
+# and in shift, on extracted parasitics, and the nets of every changed cell routed again. Its result is
+# build/eco-timing's 5_route.odb; sign-off reads it with -D layout= pointing there.
 .PHONY: eco-timing
 eco-timing: $(FLOW_BUILD)/route.done
-	mkdir -p $(ECO_TIMING_RESULTS) $(ECO_TIMING_WORK)/logs/asap7/dsc_encoder/base $(ECO_TIMING_WORK)/reports/asap7/dsc_encoder/base
-	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(ECO_TIMING_RESULTS)/
-	. $(FLOW_BUILD)/core_size.env && $(ORFS) WORK_HOME=$(ECO_TIMING_WORK) FLOW_DIE_AREA="$$FLOW_DIE_AREA" \
-		FLOW_CORE_AREA="$$FLOW_CORE_AREA" run RUN_SCRIPT=flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco_timing \
-		ECO_END_ITERATION=8
+	$(call eco_run,$(abspath build/eco-timing),flow/eco_timing.tcl,5_4_eco_timing,ECO_END_ITERATION=8)
 
 # Hand-off views of the final database: Liberty at SS, TT and FF and the abstract LEF, the resolved SDC of
 # each mode, and copies of the GDS, netlist and SPEF
