@@ -39,7 +39,7 @@ GRT_INPUTS = $(FLOW_KEYS)/cts.key flow/backend.mk
 # Detailed routing stops after eight iterations. Full pass 2 had levelled out at 71 markers by the sixth,
 # and the stock iterations after the eighth filled 48 GB and 24 GB of swap; the leftovers go to the ECO.
 ROUTE_END_ITERATION ?= 8
-ROUTE_INPUTS = $(FLOW_KEYS)/grt.key flow/backend.mk flow/route_pre.tcl flow/lane_trim.tcl \
+ROUTE_INPUTS = $(FLOW_KEYS)/grt.key flow/backend.mk flow/route_pre.tcl flow/lane_trim.tcl flow/timing_mode.tcl \
 	end_iteration=$(ROUTE_END_ITERATION)
 FINISH_INPUTS = $(FLOW_KEYS)/route.key flow/backend.mk flow/final_pre.tcl
 
@@ -140,10 +140,12 @@ eco-route: $(FLOW_BUILD)/route.done
 
 # ECO of setup and hold (flow/eco_timing.tcl): cells resized for setup, delay buffers for hold in func
 # and in shift, on extracted parasitics, and the nets of every changed cell routed again. Its result is
-# build/eco-timing's 5_route.odb; sign-off reads it with -D layout= pointing there.
+# build/eco-timing's 5_route.odb. Its one run on a routed database (full pass 5's) did not finish: the
+# router's first iteration had 1.9 million markers at 30% and needed 48 GB and 17 GB of swap at 10
+# threads, and was stopped (record full pass 6). It is no stage of the flow.
 .PHONY: eco-timing
 eco-timing: $(FLOW_BUILD)/route.done
-	$(call eco_run,$(abspath build/eco-timing),flow/eco_timing.tcl,5_4_eco_timing,ECO_END_ITERATION=8)
+	$(call eco_run,$(abspath build/eco-timing),flow/eco_timing.tcl,5_4_eco_timing,ECO_END_ITERATION=8 ECO_SETUP_MARGIN=15)
 
 # Hand-off views of the final database: Liberty at SS, TT and FF and the abstract LEF, the resolved SDC of
 # each mode, and copies of the GDS, netlist and SPEF

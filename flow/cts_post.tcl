@@ -708,8 +708,9 @@ timing_mode func
 estimate_parasitics -placement
 repair_timing_helper
 
-# Hold repair in shift
+# Hold repair in shift, with the tester's port budgets from here on
 timing_mode shift
+shift_port_budgets
 estimate_parasitics -placement
 repair_timing_helper -hold
 puts "Shift mode:"

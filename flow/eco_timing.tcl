@@ -1,6 +1,6 @@
-# ECO on the routed database: slew by repair_design, setup by resizing cells, hold by delay buffers in
-# func and in shift, on parasitics extracted from the routed wires; then the cells that changed are
-# legalized and their nets routed again. Run by `make eco-timing` on a copy of the routed database in
+# ECO on the routed database: slew by repair_design, setup by resizing, buffering and buffer removal,
+# hold by delay buffers in func and in shift (with the tester's port budgets), on parasitics extracted
+# from the routed wires; then the cells that changed are legalized and their nets routed again. Run by `make eco-timing` on a copy of the routed database in
 # its own work folder.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -38,7 +38,7 @@ proc eco_signature {inst} {
 eco_extract
 timing_mode func
 eco_report "before, func"
-timing_mode shift
+shift_port_budgets
 eco_report "before, shift"
 
 remove_fillers
@@ -51,15 +51,22 @@ foreach inst [$block getInsts] {
 # the worst at the inputs of two gates that global route's repair had cloned
 repair_design -verbose
 
-# Setup in func by sizing, threshold-voltage and pin swaps only: no new buffers or clones, whose wires
-# would each need a new route
+# Setup in func. Full pass 5's worst paths (loop core, p_residual to ring_state, 1.21 ns of data path)
+# pass a weak AOI221x1 driving 17 fF and three pairs of buffers in series, so buffering and buffer
+# removal are allowed as well as sizing and threshold-voltage and pin swaps; gate cloning is not, since
+# global route's clones were behind the slew misses. Sign-off read full pass 5 12 ps worse than the
+# flow's global route, hence the margin.
 timing_mode func
-repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
-  -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -repair_tns 100 -verbose
 # Hold in func and then in shift, with the clock-tree stage's margin
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -verbose
 timing_mode shift
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -verbose
+timing_mode func
+
+eco_report "after repair, before routing, func"
+timing_mode shift
+eco_report "after repair, before routing, shift"
 timing_mode func
 
 # Only new and resized cells move in legalization: the rest are locked around it
@@ -104,8 +111,28 @@ dict for {name net} $changed_nets {
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt \
-  -droute_end_iter $::env(ECO_END_ITERATION) -verbose 1
+
+# The router can stop with DRT-1231 on a pin of a net that the ECO did not touch, whose access a moved
+# neighbour took. That net loses its wires too, and the router runs again, up to three times.
+set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt \
+      -droute_end_iter $::env(ECO_END_ITERATION) -verbose 1} message]} {
+    break
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} [exec cat $log]]
+  if {$attempt >= 3 || ![llength $pins]} {
+    orfs_write_db $::env(RESULTS_DIR)/5_4_eco_failed.odb
+    error "ECO: detailed routing stopped ($message) on attempt $attempt"
+  }
+  foreach {match pin} $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+      puts "ECO: $pin has no access point; its net [[$iterm getNet] getName] is routed again"
+      odb::dbWire_destroy [[$iterm getNet] getWire]
+    }
+  }
+}
 
 filler_placement $::env(FILL_CELLS)
 source [file join [file dirname [info script]] global_connect.tcl]

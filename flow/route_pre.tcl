@@ -28,3 +28,46 @@ source [file join [file dirname [info script]] lane_trim.tcl]
 global_route -start_incremental
 lane_trim [ord::get_db_block] 2
 global_route -end_incremental
+
+# Repair after global route's own, on global-route parasitics
+# Full pass 5's sign-off found what global route's repair left: hold in shift short by 23.8 ps at FF at
+# the scan_in and ring_in_data inputs, whose shift budgets the flow did not carry until then
+# (flow/timing_mode.tcl); hold in func short by 0.5 ps at FF at two scan inputs; and 9 signal pins over
+# the 320 ps slew limit at the inputs of gates that global route's setup repair had cloned after its own
+# repair_design. So slew and capacitance are repaired once more, then hold in func and in shift with the
+# clock tree's margin. Setup is not touched here. The parasitics are placement estimates: in this
+# session global route's guides do not give every net a tree (RSZ-0074 on a net that the repair had
+# cloned), and without one the estimate reads no wire at all. Clock wires take M5's resistance, as in the
+# clock-tree stage (flow/cts_pre.tcl).
+source [file join [file dirname [info script]] timing_mode.tcl]
+proc route_pre_report {label} {
+  puts "Pre-route repair, $label:"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+}
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+timing_mode func
+route_pre_report "before, func"
+shift_port_budgets
+route_pre_report "before, shift"
+report_checks -path_delay min -format full_clock_expanded -digits 1
+report_checks -path_delay max -format full_clock_expanded -digits 1
+timing_mode func
+
+global_route -start_incremental
+repair_design -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+timing_mode shift
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+timing_mode func
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+
+estimate_parasitics -placement
+route_pre_report "after, func"
+timing_mode shift
+route_pre_report "after, shift"
+timing_mode func
