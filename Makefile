@@ -41,9 +41,12 @@ GRT_INPUTS = $(FLOW_KEYS)/cts.key flow/backend.mk
 ROUTE_END_ITERATION ?= 8
 ROUTE_INPUTS = $(FLOW_KEYS)/grt.key flow/backend.mk flow/route_pre.tcl flow/lane_trim.tcl flow/timing_mode.tcl \
 	end_iteration=$(ROUTE_END_ITERATION)
-FINISH_INPUTS = $(FLOW_KEYS)/route.key flow/backend.mk flow/final_pre.tcl
+# The threshold-voltage ECO starts from detailed routing's own database (5_route_drt.odb) and writes
+# 5_route.odb, which the final step reads
+ECO_VT_INPUTS = $(FLOW_KEYS)/route.key flow/backend.mk flow/eco_vt.tcl flow/timing_mode.tcl
+FINISH_INPUTS = $(FLOW_KEYS)/eco_vt.key flow/backend.mk flow/final_pre.tcl
 
-.PHONY: synth floorplan place cts grt route finish ci-flow flow-case-pin-side flow-clean FORCE
+.PHONY: synth floorplan place cts grt route eco-vt finish ci-flow flow-case-pin-side flow-clean FORCE
 
 synth: $(FLOW_BUILD)/synth.done
 floorplan: $(FLOW_BUILD)/floorplan.done
@@ -51,6 +54,7 @@ place: $(FLOW_BUILD)/place.done
 cts: $(FLOW_BUILD)/cts.done
 grt: $(FLOW_BUILD)/grt.done
 route: $(FLOW_BUILD)/route.done
+eco-vt: $(FLOW_BUILD)/eco_vt.done
 finish: $(FLOW_BUILD)/finish.done
 
 # Each stage runs again only when the content of its inputs changes
@@ -72,7 +76,10 @@ $(FLOW_KEYS)/grt.key: $(FLOW_BUILD)/cts.done FORCE
 $(FLOW_KEYS)/route.key: $(FLOW_BUILD)/grt.done FORCE
 	@$(PYTHON) flow/stage_key.py $@ $(ROUTE_INPUTS)
 
-$(FLOW_KEYS)/finish.key: $(FLOW_BUILD)/route.done FORCE
+$(FLOW_KEYS)/eco_vt.key: $(FLOW_BUILD)/route.done FORCE
+	@$(PYTHON) flow/stage_key.py $@ $(ECO_VT_INPUTS)
+
+$(FLOW_KEYS)/finish.key: $(FLOW_BUILD)/eco_vt.done FORCE
 	@$(PYTHON) flow/stage_key.py $@ $(FINISH_INPUTS)
 
 $(FLOW_BUILD)/synth.done: $(FLOW_KEYS)/synth.key
@@ -112,6 +119,15 @@ $(FLOW_BUILD)/route.done: $(FLOW_KEYS)/route.key
 		FLOW_CORE_AREA="$$FLOW_CORE_AREA" PRE_DETAIL_ROUTE_TCL=$(abspath flow/route_pre.tcl) \
 		DETAILED_ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) \
 		do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_drt.odb
+	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/5_route_drt.sdc
+	touch $@
+
+# Threshold-voltage ECO on the routed database (flow/eco_vt.tcl): slew, hold and setup by swapping cells
+# to another threshold voltage of the same outline and pins, so that no wire changes
+$(FLOW_BUILD)/eco_vt.done: $(FLOW_KEYS)/eco_vt.key
+	. $(FLOW_BUILD)/core_size.env && $(ORFS) FLOW_DIE_AREA="$$FLOW_DIE_AREA" \
+		FLOW_CORE_AREA="$$FLOW_CORE_AREA" run RUN_SCRIPT=flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco_vt
 	touch $@
 
 # Metal fill, the final database, DEF, netlist and SPEF, then the GDS

@@ -348,6 +348,15 @@ trunk and the spine only. Nets that reach register or macro clock pins use the d
 the double spacing cannot be kept beside a row of flop pins, which left 47 of full pass 3's 50
 routing markers. Hold is repaired in func and in shift after the tree.
 
+The flow's shift mode (``flow/timing_mode.tcl``) is its func constraints with test_mode at 1 and
+scan_clk, plus the tester's port budgets of the shift constraints against the mean scan_clk arrival.
+It asks the tester's inputs for 30 ps more hold than the shift constraints do, because its placement
+estimates read the ring_clk and lane_clk registers' scan_clk arrival about 27 ps earlier against the
+core_clk registers' mean than sign-off's extraction (full pass 5: +3.6 ps in the flow against -23.8
+ps at FF in sign-off, on the same inputs). Ahead of detailed routing (``flow/route_pre.tcl``) slew and
+capacitance are repaired once more, after global route's setup repair has cloned gates, and then
+hold in func and in shift.
+
 ``runs/2026-12-24-clock-tree-trials.rst`` holds the trials that chose these settings.
 
 Budgets at the ports
