@@ -168,11 +168,25 @@ while {[gets $report line] >= 0} {
   }
 }
 close $report
+# The driver and the cells that drive its inputs take the fastest threshold voltage: the sharper input
+# transition shortens the driver's own a little (pass 6: one BUFx6f in SLVT still left its 43 loads
+# 0.4 ps over at FF)
 foreach inst $slew_drivers {
-  for {set step 0} {$step < 2} {incr step} {
-    set faster [vt_step $inst 1]
-    if {$faster eq ""} break
-    swap_to $inst $faster slew
+  set cells [list $inst]
+  foreach input [$inst getITerms] {
+    if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock] && ![[$iterm getInst] isDoNotTouch]} {
+        lappend cells [$iterm getInst]
+      }
+    }
+  }
+  foreach cell $cells {
+    for {set step 0} {$step < 2} {incr step} {
+      set faster [vt_step $cell 1]
+      if {$faster eq ""} break
+      swap_to $cell $faster slew
+    }
   }
 }
 puts "ECO: [llength $slew_drivers] drivers of nets over the slew limit"
@@ -229,4 +243,20 @@ eco_report "after, shift"
 timing_mode func
 report_check_types -max_slew -violators
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+# Extraction wrote its own data into this session's database, and a database written from it lost 14
+# short M2 shapes over flop pins on the way to the GDS (sign-off's LVS check, gds/wires). So the swaps
+# are made again on a fresh copy of detailed routing's database, which is what the final step reads.
+set fresh [odb::dbDatabase_create]
+odb::read_db $fresh $::env(RESULTS_DIR)/5_route_drt.odb
+set fresh_block [[$fresh getChip] getBlock]
+foreach swap $::swaps {
+  lassign $swap name from to reason
+  set inst [$fresh_block findInst $name]
+  set master [$fresh findMaster $to]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    error "ECO: cannot swap $name to $to in the fresh database"
+  }
+  $inst swapMaster $master
+}
+odb::write_db $fresh $::env(RESULTS_DIR)/5_route.odb
+puts "ECO: [llength $::swaps] swaps made on a fresh copy of 5_route_drt.odb, written as 5_route.odb"
