@@ -57,7 +57,9 @@ report_checks -path_delay max -format full_clock_expanded -digits 1
 timing_mode func
 
 global_route -start_incremental
-repair_design -verbose
+# 10% of slew margin: pass 6's placement estimate read net34015 (a BUFx6f and 43 loads) under the 320 ps
+# limit, sign-off 323.6 ps at FF, and threshold voltages alone brought it only to 320.4 ps
+repair_design -slew_margin 10 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 timing_mode shift
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
