@@ -117,7 +117,10 @@ that covers it. Bench runs are named as in ``design.json``; ``flow`` runs are re
        lane_clk 20.7 ps of skew, at most 281 ps.
        Full pass 5, routed and extracted: core_clk 255.7 to 304.4 ps in func and 271.6 to
        320.2 ps in shift, 48.7 ps of skew; lane_clk 24.6 ps, at most 307.6 ps; ``make slvt``
-       12.9%; sign-off's clocks check passes (record full pass 5).
+       12.9%; sign-off's clocks check passes (record full pass 5). Pass 6 (same tree, routed
+       again): core_clk 255.8 to 305.4 ps in func and 271.6 to 321.2 ps in shift, 49.6 ps of
+       skew; lane_clk 25.6 ps, at most 307.3 ps; ``make slvt`` 12.9%; clocks passes (record
+       pass 6).
    * - R14
      - Every macro input needs 55 ps of hold at FF, and the stock tree clocks macros early.
      - moderate
@@ -145,7 +148,11 @@ that covers it. Bench runs are named as in ``design.json``; ``flow`` runs are re
        ring_clk to core_clk path misses hold in shift any more; shift hold misses by 23.8 ps at
        FF and 11.7 ps at TT at 22 and 3 endpoints, all from ``ring_in_data`` and ``scan_in``
        ports, whose shift input delays count from a lane_clk register's clock pin that the flow's
-       shift repair does not use (it keeps the functional port delays)
+       shift repair does not use (it keeps the functional port delays). The flow's shift mode now
+       carries the tester's budgets (with 30 ps more hold asked of the inputs, for its placement
+       estimates), and hold is repaired in both modes again ahead of detailed routing; sign-off on
+       pass 6 passes hold in shift at SS, TT and FF (worst +3.0 ps at FF) and in func (record
+       pass 6)
    * - R16
      - "One more group after ready falls" contradicts valid/ready.
      - moderate

@@ -352,10 +352,13 @@ The flow's shift mode (``flow/timing_mode.tcl``) is its func constraints with te
 scan_clk, plus the tester's port budgets of the shift constraints against the mean scan_clk arrival.
 It asks the tester's inputs for 30 ps more hold than the shift constraints do, because its placement
 estimates read the ring_clk and lane_clk registers' scan_clk arrival about 27 ps earlier against the
-core_clk registers' mean than sign-off's extraction (full pass 5: +3.6 ps in the flow against -23.8
+core_clk registers' mean than sign-off's extraction (on full pass 5's databases: +3.6 ps in the flow against -23.8
 ps at FF in sign-off, on the same inputs). Ahead of detailed routing (``flow/route_pre.tcl``) slew and
-capacitance are repaired once more, after global route's setup repair has cloned gates, and then
-hold in func and in shift.
+capacitance are repaired once more, with a 10% slew margin, after global route's setup repair has
+cloned gates, and then hold in func and in shift. After detailed routing, a threshold-voltage ECO
+(``flow/eco_vt.tcl``) works on extracted parasitics and changes no wire: a slew driver takes SLVT,
+a cell with setup to spare on a path short of hold a slower threshold voltage, and a cell with hold to
+spare on a path short of setup a faster one.
 
 ``runs/2026-12-24-clock-tree-trials.rst`` holds the trials that chose these settings.
 

@@ -162,3 +162,14 @@ file.
      - 0 router markers; DRC and LVS pass
      - 18,936 (sign-off's cell area)
      - 2026-12-24-full-pass-5.rst
+   * - 2026-12-25
+     - pass 6
+     - d560136 (RTL), 3a9cfd1 (to global route), 41f6398 (pre-route repair), f7e7b9a (ECO)
+     - final database; sign-off by groups, own checks
+     - -74.5
+     - -6.50
+     - +3.0 (shift); func +5.2
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 18,951 (sign-off's cell area)
+     - 2026-12-25-pass-6.rst
