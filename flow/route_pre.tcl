@@ -29,7 +29,7 @@ global_route -start_incremental
 lane_trim [ord::get_db_block] 2
 global_route -end_incremental
 
-# Repair after global route's own, on global-route parasitics
+# Repair after global route's own, on placement estimates
 # Full pass 5's sign-off found what global route's repair left: hold in shift short by 23.8 ps at FF at
 # the scan_in and ring_in_data inputs, whose shift budgets the flow did not carry until then
 # (flow/timing_mode.tcl); hold in func short by 0.5 ps at FF at two scan inputs; and 9 signal pins over

@@ -1,4 +1,5 @@
-# Modes for the flow's own timing after the clock tree (flow/cts_post.tcl, flow/eco_timing.tcl)
+# Modes for the flow's own timing after the clock tree (flow/cts_post.tcl, flow/route_pre.tcl,
+# flow/eco_vt.tcl, flow/eco_timing.tcl)
 #
 # Shift mode is the flow's constraints with test_mode at 1 and scan_clk as the shift constraints define
 # it. scan_clk is made once and then kept: in func, test_mode at 0 stops it at the three root muxes, so it
