@@ -3,7 +3,7 @@ Full pass 1: the whole block through the clock tree and routing
 
 Run: ``make place``, ``make cts`` and ``make grt`` at 8 threads, ``make route`` at 12 threads
 (stopped in its second iteration), then ``make route ROUTE_END_ITERATION=0`` at 10 threads, on the
-RTL of ``e627183`` (the frozen RTL) with the flow as committed in this session. The pass was meant
+RTL of ``e627183`` (the frozen RTL) with the flow as committed up to ``115353d``. The pass was meant
 to take the trial netlist through every stage however dirty, so that each check runs on the real
 design.
 

@@ -87,7 +87,7 @@ file.
      - 2026-12-23-place-2.rst
    * - 2026-12-23
      - full pass 1
-     - e627183 (RTL), this session's flow commits
+     - e627183 (RTL), flow up to 115353d
      - detailed route, first iteration only
      - +0.014 (flow, global route)
      - 0.0
