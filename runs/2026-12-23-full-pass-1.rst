@@ -184,7 +184,7 @@ Detailed routing
     Total wire length = 965749 um.
 
 The second iteration ran at about 6 minutes for each tenth of the block, with 1 to 2 GB of memory
-left, so at that pace the 64 iterations could not end inside this session; the run was stopped
+left, so at that pace the 64 iterations could not end within the hours left for the run; the run was stopped
 there. Most markers are on M2, where the cells' pins are reached. A second attempt with
 ``ROUTE_END_ITERATION=0`` at 10 threads ran the first iteration alone in 44 minutes (peak 43.8 GB)
 and ended on the same 109,431 markers, so the router repeats itself at a different thread count. Its
