@@ -18,12 +18,6 @@ proc eco_extract {} {
   read_spef $spef
 }
 
-proc eco_report {label} {
-  puts "ECO $label:"
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
-  report_tns -digits 1
-}
 
 # Each cell's master, place and nets, to find what the repair changed
 proc eco_signature {inst} {
@@ -37,9 +31,9 @@ proc eco_signature {inst} {
 
 eco_extract
 timing_mode func
-eco_report "before, func"
+timing_report "ECO before, func"
 shift_port_budgets
-eco_report "before, shift"
+timing_report "ECO before, shift"
 
 remove_fillers
 set before {}
@@ -64,9 +58,9 @@ timing_mode shift
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -verbose
 timing_mode func
 
-eco_report "after repair, before routing, func"
+timing_report "ECO after repair, before routing, func"
 timing_mode shift
-eco_report "after repair, before routing, shift"
+timing_report "ECO after repair, before routing, shift"
 timing_mode func
 
 # Only new and resized cells move in legalization: the rest are locked around it
@@ -140,9 +134,9 @@ check_placement -verbose
 
 eco_extract
 timing_mode func
-eco_report "after, func"
+timing_report "ECO after, func"
 timing_mode shift
-eco_report "after, shift"
+timing_report "ECO after, shift"
 timing_mode func
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

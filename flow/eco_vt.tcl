@@ -23,12 +23,6 @@ write_spef $spef
 read_spef $spef
 timing_mode func
 
-proc eco_report {label} {
-  puts "ECO $label:"
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
-  report_tns -digits 1
-}
 
 # The flavours of ASAP7 cells, slowest first; R is regular, L low and SL super-low threshold voltage
 set ::vt_order {R L SL}
@@ -74,21 +68,6 @@ proc swap_to {inst master reason} {
   $inst swapMaster $master
 }
 
-# Worst setup (max) or hold (min) slack at any pin of an instance
-proc inst_slack {inst side} {
-  set worst 1e9
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
-    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-    if {$pin eq "NULL" || $pin eq ""} continue
-    set slack [get_property $pin [expr {$side eq "max" ? "slack_max" : "slack_min"}]]
-    if {[string is double -strict $slack] && $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return $worst
-}
-
 # Standard cells on the worst path into an end point, found backwards from it through each cell's
 # input with the worst slack of that side. OpenSTA stopped with an assertion when a path's points were
 # read after cells had been swapped, so the path is traced through pin slacks instead.
@@ -100,6 +79,24 @@ proc pin_slack {name side} {
   set slack [get_property $pin [expr {$side eq "max" ? "slack_max" : "slack_min"}]]
   return [expr {[string is double -strict $slack] ? $slack : 1e9}]
 }
+# Worst setup (max) or hold (min) slack at any signal pin of an instance
+proc inst_slack {inst side} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
+    set worst [expr {min($worst, [pin_slack "[$inst getName]/[[$iterm getMTerm] getName]" $side])}]
+  }
+  return $worst
+}
+# The instance that drives a net, or "" for a net driven from a port
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
 proc path_insts {endpoint side} {
   set insts {}
   set block [ord::get_db_block]
@@ -107,15 +104,8 @@ proc path_insts {endpoint side} {
   for {set depth 0} {$depth < 80 && $iterm ne "NULL" && $iterm ne ""} {incr depth} {
     set net [$iterm getNet]
     if {$net eq "NULL"} break
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-        break
-      }
-    }
-    if {$driver eq ""} break
-    set inst [$driver getInst]
+    set inst [net_driver $net]
+    if {$inst eq ""} break
     set master [$inst getMaster]
     if {[$master isBlock]} break
     if {![$inst isDoNotTouch]} {
@@ -137,9 +127,9 @@ proc path_insts {endpoint side} {
   return $insts
 }
 
-eco_report "before, func"
+timing_report "ECO before, func"
 shift_port_budgets
-eco_report "before, shift"
+timing_report "ECO before, shift"
 timing_mode func
 
 # Slew, at every corner, against a limit 20 ps below the 320 ps that sign-off applies, since sign-off's
@@ -157,13 +147,9 @@ while {[gets $report line] >= 0} {
     if {$iterm eq "NULL" || $iterm eq ""} continue
     set net [$iterm getNet]
     if {$net eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver_inst [$iterm getInst]
-        if {[lsearch -exact $slew_drivers $driver_inst] < 0} {
-          lappend slew_drivers $driver_inst
-        }
-      }
+    set driver [net_driver $net]
+    if {$driver ne "" && [lsearch -exact $slew_drivers $driver] < 0} {
+      lappend slew_drivers $driver
     }
   }
 }
@@ -175,10 +161,9 @@ foreach inst $slew_drivers {
   set cells [list $inst]
   foreach input [$inst getITerms] {
     if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
-    foreach iterm [[$input getNet] getITerms] {
-      if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock] && ![[$iterm getInst] isDoNotTouch]} {
-        lappend cells [$iterm getInst]
-      }
+    set driver [net_driver [$input getNet]]
+    if {$driver ne "" && ![[$driver getMaster] isBlock] && ![$driver isDoNotTouch]} {
+      lappend cells $driver
     }
   }
   foreach cell $cells {
@@ -201,7 +186,7 @@ foreach mode {func shift} {
     if {![llength $paths]} break
     set changed 0
     foreach path $paths {
-        foreach inst [path_insts [get_full_name [get_property $path endpoint]] min] {
+      foreach inst [path_insts [get_full_name [get_property $path endpoint]] min] {
         set slower [vt_step $inst -1]
         if {$slower eq "" || [inst_slack $inst max] < 50.0} continue
         swap_to $inst $slower "hold $mode"
@@ -237,9 +222,9 @@ foreach swap $::swaps {
 }
 close $log
 puts "ECO: [llength $::swaps] threshold-voltage swaps"
-eco_report "after, func"
+timing_report "ECO after, func"
 timing_mode shift
-eco_report "after, shift"
+timing_report "ECO after, shift"
 timing_mode func
 report_check_types -max_slew -violators
 

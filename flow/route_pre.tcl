@@ -40,18 +40,12 @@ global_route -end_incremental
 # cloned), and without one the estimate reads no wire at all. Clock wires take M5's resistance, as in the
 # clock-tree stage (flow/cts_pre.tcl).
 source [file join [file dirname [info script]] timing_mode.tcl]
-proc route_pre_report {label} {
-  puts "Pre-route repair, $label:"
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
-  report_tns -digits 1
-}
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 timing_mode func
-route_pre_report "before, func"
+timing_report "Pre-route repair, before, func"
 shift_port_budgets
-route_pre_report "before, shift"
+timing_report "Pre-route repair, before, shift"
 report_checks -path_delay min -format full_clock_expanded -digits 1
 report_checks -path_delay max -format full_clock_expanded -digits 1
 timing_mode func
@@ -69,7 +63,7 @@ check_placement -verbose
 global_route -end_incremental
 
 estimate_parasitics -placement
-route_pre_report "after, func"
+timing_report "Pre-route repair, after, func"
 timing_mode shift
-route_pre_report "after, shift"
+timing_report "Pre-route repair, after, shift"
 timing_mode func

@@ -5,6 +5,14 @@
 # it. scan_clk is made once and then kept: in func, test_mode at 0 stops it at the three root muxes, so it
 # reaches no register, and it is asynchronous to the functional clocks in both modes. The shift
 # constraints' own file is not read, since its port delays would replace the functional ones.
+# Worst setup and hold slack and setup TNS, under a heading
+proc timing_report {heading} {
+  puts "$heading:"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+}
+
 proc timing_mode {mode} {
   if {$mode eq "shift"} {
     if {![llength [get_clocks -quiet scan_clk]]} {
