@@ -97,6 +97,16 @@ proc net_driver {net} {
   }
   return ""
 }
+# The end points of paths, read before any swap: a swap and the timing update after it free the
+# paths that find_timing_paths returned, and reading one of them later stopped OpenSTA with an
+# assertion (the whole run of 577153e, in the hold step after the slew swaps)
+proc path_endpoints {paths} {
+  set names {}
+  foreach path $paths {
+    lappend names [get_full_name [get_property $path endpoint]]
+  }
+  return $names
+}
 proc path_insts {endpoint side} {
   set insts {}
   set block [ord::get_db_block]
@@ -185,8 +195,8 @@ foreach mode {func shift} {
       -slack_max $hold_target]
     if {![llength $paths]} break
     set changed 0
-    foreach path $paths {
-      foreach inst [path_insts [get_full_name [get_property $path endpoint]] min] {
+    foreach endpoint [path_endpoints $paths] {
+      foreach inst [path_insts $endpoint min] {
         set slower [vt_step $inst -1]
         if {$slower eq "" || [inst_slack $inst max] < 50.0} continue
         swap_to $inst $slower "hold $mode"
@@ -204,8 +214,8 @@ for {set round 0} {$round < 8} {incr round} {
   set paths [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 -slack_max 0]
   if {![llength $paths]} break
   set changed 0
-  foreach path $paths {
-    foreach inst [path_insts [get_full_name [get_property $path endpoint]] max] {
+  foreach endpoint [path_endpoints $paths] {
+    foreach inst [path_insts $endpoint max] {
       set faster [vt_step $inst 1]
       if {$faster eq "" || [inst_slack $inst min] < 20.0} continue
       swap_to $inst $faster setup
