@@ -173,3 +173,14 @@ file.
      - 0 router markers; DRC and LVS pass
      - 18,951 (sign-off's cell area)
      - 2026-12-25-pass-6.rst
+   * - 2026-12-25
+     - whole run (``make signoff`` from a clean checkout)
+     - d560136 (RTL), 577153e (flow to detailed routing), 5a84b01 (ECO on)
+     - final database; every sign-off check, own checks
+     - -48.8
+     - -3.71
+     - +1.6 (func and shift)
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 18,957 (sign-off's cell area)
+     - 2026-12-25-whole-run.rst
