@@ -120,7 +120,10 @@ that covers it. Bench runs are named as in ``design.json``; ``flow`` runs are re
        12.9%; sign-off's clocks check passes (record full pass 5). Pass 6 (same tree, routed
        again): core_clk 255.8 to 305.4 ps in func and 271.6 to 321.2 ps in shift, 49.6 ps of
        skew; lane_clk 25.6 ps, at most 307.3 ps; ``make slvt`` 12.9%; clocks passes (record
-       pass 6).
+       pass 6). The whole run, tree built again from its own placement: core_clk 254.9 to 320.2
+       ps in func and 272.3 to 337.5 ps in shift, 65.3 ps of skew; lane_clk 25.1 ps, at most
+       308.1 ps; ``make slvt`` 12.9%; sign-off's clocks check passes, clock slew 44.5 ps at TT
+       (record whole run).
    * - R14
      - Every macro input needs 55 ps of hold at FF, and the stock tree clocks macros early.
      - moderate
@@ -152,7 +155,9 @@ that covers it. Bench runs are named as in ``design.json``; ``flow`` runs are re
        carries the tester's budgets (with 30 ps more hold asked of the inputs, for its placement
        estimates), and hold is repaired in both modes again ahead of detailed routing; sign-off on
        pass 6 passes hold in shift at SS, TT and FF (worst +3.0 ps at FF) and in func (record
-       pass 6)
+       pass 6). The whole run, whose clock-tree stage also repairs hold against the tester's
+       budgets, passes hold in shift at +23.2, +12.6 and +1.6 ps (SS, TT, FF) and sign-off's
+       clocks check (record whole run)
    * - R16
      - "One more group after ready falls" contradicts valid/ready.
      - moderate
@@ -239,4 +244,6 @@ that covers it. Bench runs are named as in ``design.json``; ``flow`` runs are re
        strap of its rail.
      - the flow's own drop analysis on pass 3's placement (9.5 mV VDD, 15.8 mV VSS, record full
        pass 4); sign-off's ir check on full pass 5's routed block passes: VDD 13.4 mV (2.13%),
-       VSS 18.1 mV (2.87%) against 3%, and its drc check finds no M6.W.2 (record full pass 5)
+       VSS 18.1 mV (2.87%) against 3%, and its drc check finds no M6.W.2 (record full pass 5);
+       the whole run passes both again: VDD 13.5 mV (2.14%), VSS 18.1 mV (2.87%) (record whole
+       run)

@@ -64,27 +64,27 @@ launched each bit. The port budgets of the plan chapter count from each clock's 
 the registers, so the chip's clock at the pin may be taken as ideal to that extent.
 
 Insertion delay from the pin at SS on the routed and extracted block (``make clock-report``, no
-derate; record pass 6). ``ring_clk`` has no insertion limit and is not in the report.
+derate; record whole run). ``ring_clk`` has no insertion limit and is not in the report.
 
 ==========  ======  ==================  =========
 clock       mode    insertion           skew
 ==========  ======  ==================  =========
-core_clk    func    255.8 to 305.4 ps   49.6 ps
-lane_clk    func    154.7 to 180.3 ps   25.6 ps
-scan_clk    shift   271.6 to 321.2 ps   49.6 ps (core_clk tree)
-scan_clk    shift   281.7 to 307.3 ps   25.6 ps (lane_clk tree)
+core_clk    func    254.9 to 320.2 ps   65.3 ps
+lane_clk    func    154.9 to 180.0 ps   25.1 ps
+scan_clk    shift   272.3 to 337.5 ps   65.3 ps (core_clk tree)
+scan_clk    shift   283.0 to 308.1 ps   25.1 ps (lane_clk tree)
 ==========  ======  ==================  =========
 
-Each lane's data reaches the pins within -23.4 to +3.4 ps of its fclk[k] edge at SS and -10.0 to
-+7.5 ps at FF (``make lane-skew``, pass 6), against ±35 ps.
+Each lane's data reaches the pins within -23.4 to +3.1 ps of its fclk[k] edge at SS and -9.9 to
++7.4 ps at FF (``make lane-skew``, whole run), against ±35 ps.
 
 The Liberty models of the hand-off views carry each clock port's insertion as its
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, rise and fall apart, counted from an ideal
 edge at the pin because the chip's own driver comes on top. In full pass 3's SS model the rise arcs
 gave core_clk 215.8 to 283.9 ps and lane_clk 132.5 to 162.9 ps, and with the constraints' BUFx4 at
 the pin 247.4 to 316.6 ps and 144.8 to 176.6 ps, since the clock report takes each sink's late
-arrival. The views of pass 6 come from its final database (``make handoff``); their arcs were
-not compared with the clock report in that pass.
+arrival. The views of the whole run come from its final database (``make handoff``); their arcs
+were not compared with the clock report in that run.
 
 Port budgets
 ------------
@@ -126,20 +126,20 @@ reset alone clears the staging registers while a frame in progress continues.
 Power
 -----
 
-At SS, on the bench's workload frame at 800 MHz, sign-off reads 120.0 mW (pass 6). The SRAM
+At SS, on the bench's workload frame at 800 MHz, sign-off reads 120.1 mW (whole run). The SRAM
 macros' share is an estimate from their abstract models.
 
 Misses that stand
 -----------------
 
-Pass 6 is not signed off. Its misses, each in the sign-off pending list:
+The whole run is not signed off. Its one miss, in the sign-off pending list:
 
-- setup in func at SS: -74.5 ps at 212 of 27,177 endpoints, all inside the loop core, so no port
-  budget is involved;
-- slew: 3 internal signal pins of one net at 320.4 ps at FF, against 320 ps.
+- setup in func at SS: -48.8 ps at 202 of 27,177 endpoints, all inside the loop core, so no port
+  budget is involved. At TT and FF setup passes (+21.5 and +19.6 ps).
 
 Hold passes in both modes at SS, TT and FF, the tester's input budgets in shift included (worst
-+3.0 ps at FF in shift).
++1.6 ps at FF in both modes). Slew, capacitance and port buffers pass (worst slew 298.1 ps against
+320).
 
 Test
 ----
