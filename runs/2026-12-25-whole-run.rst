@@ -48,8 +48,8 @@ own checks             24 min      12 of 12 pass
 =====================  ==========  =========================================================================
 
 The ECO's shift figure counts the tester's budgets from the scan_clk arrival at one register that
-its session took as the mean (``u_front.u_input.issue_rgb[45]``, 165.9 ps at FF), and so reads
-``ring_in_data`` into the ring_clk staging registers at -22.5 ps. Sign-off's mean scan_clk arrival at
+the ECO's OpenROAD run took as the mean (``u_front.u_input.issue_rgb[45]``, 165.9 ps at FF), and
+so reads ``ring_in_data`` into the ring_clk staging registers at -22.5 ps. Sign-off's mean scan_clk arrival at
 FF is 187.9 ps, 22.0 ps later, and it passes the same paths; its worst shift hold is +1.6 ps at an
 SRAM input. The ECO made no swap for shift hold: on the worst path every cell but the port buffer
 ``input804`` (LVT) is in RVT already, and that buffer was not swapped; why was not looked into. The
@@ -81,13 +81,14 @@ and the electrical check failed only on its pending row, under which nothing fai
 closed, below). The lock check was not applicable in the clone, which has no locked limits beside
 it; in the working checkout ``signoff run ... --only lock`` passes (2 of 2 items). The run's
 ``--record`` wrote ``runs/signoff.csv``, the figures that later runs' record check compares with;
-that file is committed as the tool wrote it. The tool's own lines:
+that file is committed as the tool wrote it. The tool's own lines (the lock line's reason is given
+in brackets in other words, since it names a folder outside this repository):
 
 ::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         [the tool's reason names the locked limits' folder, which the clone did not have beside it]
     N/A   antenna      the kit has no antenna rules
     PASS  size         2 of 2 items passed, 73 s
             note: the design has 129147 of the 290000 cells planned
