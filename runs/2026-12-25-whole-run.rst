@@ -34,8 +34,8 @@ stage                  time        result (the stage's own lines)
 synthesis              5.8 min     (Yosys 5 min 27 s)
 floorplan              1.1 min     outline 257.04 x 184.95 um
 placement              35 min      global placement 22 min, repair 11 min
-clock tree             18 min      setup -41.1 ps, hold +10.0 ps in func and in shift; 3,503 + 924 hold
-                                   buffers
+clock tree             18 min      repair to setup -41.1 ps and hold +10.0 ps in func and in shift (3,503 +
+                                   924 hold buffers); after legalization setup -41.8 ps, hold +3.7 ps
 global route           38 min      no overflow, 1,165,440 um; repair left setup at -45.0 ps
 detailed routing       1 h 41      pre-route repair 3.2 min (setup -33.7 ps on placement estimates, hold
                                    +4.1 to +10.0 ps in both modes, 1 slew buffer, 15 + 6 hold buffers);
