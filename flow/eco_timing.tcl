@@ -15,7 +15,10 @@ proc eco_extract {} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $::env(RESULTS_DIR)/5_route_eco_pre.spef
   write_spef $spef
-  read_spef $spef
+  # each corner, since a SPEF read without -corner leaves the fast corner's nets light (flow/eco_vt.tcl)
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
 }
 
 

@@ -8,19 +8,38 @@
 # Reads 5_route_drt.odb (detailed routing's own) and writes 5_route.odb, which the final step reads.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route_drt.odb 5_route_drt.sdc
+
+# Detailed routing's SDC without the shift budgets
+# Extracted wires read the shift budgets' paths as sign-off does, so the flow's allowance for its
+# placement estimates is left out here. The budgets in the stage's SDC still hold that allowance, and
+# setting them again would keep it, so they are dropped on loading and set afresh. Kept, they read the
+# whole run's worst ring_in_data hold at -26.6 ps at FF where sign-off read +3.4.
+set sdc_in [open $::env(RESULTS_DIR)/5_route_drt.sdc]
+set sdc_out [open $::env(RESULTS_DIR)/5_route_eco_vt.sdc w]
+while {[gets $sdc_in line] >= 0} {
+  if {![string match {*-clock \[get_clocks {scan_clk}\]*-reference_pin*} $line]} {
+    puts $sdc_out $line
+  }
+}
+close $sdc_in
+close $sdc_out
+load_design 5_route_drt.odb 5_route_eco_vt.sdc
 set block [ord::get_db_block]
 set db [ord::get_db]
 source [file join [file dirname [info script]] timing_mode.tcl]
-# Extracted wires read the shift budgets' paths as sign-off does, so the flow's allowance for its
-# placement estimates is left out here
 set ::shift_input_hold_extra 0
 
+# Parasitics at each corner
+# A SPEF read without -corner leaves the fast corner's nets light (a clock leaf net of the whole run
+# read 5.6 fF there against 6.6 fF). The fast corner then read the mean scan_clk arrival at 180.6 ps
+# where sign-off read 187.9.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(RESULTS_DIR)/5_route_eco_vt.spef
 write_spef $spef
-read_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
 timing_mode func
 
 

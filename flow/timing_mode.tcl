@@ -37,6 +37,10 @@ proc timing_mode {mode} {
 # ring_in_data inputs in shift against the functional budgets of other clocks, and full pass 5's
 # sign-off found their hold short by 23.8 ps at FF.
 #
+# Each later stage's SDC carries these budgets. Set again there, they take the new reference register,
+# but OpenSTA merges the values and keeps the lower hold delay, so a stage that wants a smaller
+# allowance loads its SDC without them (flow/eco_vt.tcl).
+#
 # The flow asks the tester's inputs for 30 ps more hold than the shift constraints do. Its placement
 # estimates read the ring_clk and lane_clk registers' scan_clk arrival about 27 ps earlier against the
 # core_clk registers' mean than sign-off's extraction: on full pass 5's global-route database the flow
@@ -59,6 +63,9 @@ proc shift_port_budgets {} {
   set_input_delay {*}$outside -add_delay -min [expr {-$::shift_input_hold_extra}] $inputs
   set_output_delay {*}$outside -add_delay -max 2500 $outputs
   set_output_delay {*}$outside -add_delay -min 0 $outputs
+  # Without a fresh search, the first worst slack after new budgets read -3,032.8 ps of setup in shift on
+  # the whole run's routed block, where report_checks found nothing below +1,195.6 ps
+  sta::arrivals_invalid
   puts "Shift mode: tester port budgets against scan_clk at [sta::get_full_name [lindex $outside 3]]"
   set ::shift_port_budgets_set 1
 }

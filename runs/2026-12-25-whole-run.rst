@@ -53,7 +53,11 @@ so reads ``ring_in_data`` into the ring_clk staging registers at -22.5 ps. Sign-
 FF is 187.9 ps, 22.0 ps later, and it passes the same paths; its worst shift hold is +1.6 ps at an
 SRAM input. The ECO made no swap for shift hold: on the worst path every cell but the port buffer
 ``input804`` (LVT) is in RVT already, and that buffer was not swapped; why was not looked into. The
-flow's choice of reference register is a weakness of its shift mode, listed here and not mended.
+reading above put the gap down to the flow's choice of reference register. The later record of the
+shift reference shows that choice was sound: the 165.9 ps is an early, derated arrival, and the gap
+came from the ECO's SPEF read without a corner and from the clock-tree stage's 30 ps of hold
+allowance, carried in every later SDC. Read the fixed way, the ECO on this run's routed database
+reads ``ring_in_data`` hold at +3.4 ps, as sign-off does.
 
 Detailed routing at 12 threads (the router's own lines):
 
