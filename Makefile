@@ -40,7 +40,7 @@ GRT_INPUTS = $(FLOW_KEYS)/cts.key flow/backend.mk
 # and the stock iterations after the eighth filled 48 GB and 24 GB of swap; the leftovers go to the ECO.
 ROUTE_END_ITERATION ?= 8
 ROUTE_INPUTS = $(FLOW_KEYS)/grt.key flow/backend.mk flow/route_pre.tcl flow/lane_trim.tcl flow/timing_mode.tcl \
-	end_iteration=$(ROUTE_END_ITERATION)
+	flow/route_prepare.tcl flow/route_detail.tcl end_iteration=$(ROUTE_END_ITERATION)
 # The threshold-voltage ECO starts from detailed routing's own database (5_route_drt.odb) and writes
 # 5_route.odb, which the final step reads
 ECO_VT_INPUTS = $(FLOW_KEYS)/route.key flow/backend.mk flow/eco_vt.tcl flow/timing_mode.tcl
@@ -112,13 +112,29 @@ $(FLOW_BUILD)/grt.done: $(FLOW_KEYS)/grt.key
 		FLOW_CORE_AREA="$$FLOW_CORE_AREA" do-5_1_grt
 	touch $@
 
-# The forwarded-clock trim goes in as the detailed-routing hook here, on the stage's own command line, so
-# that it is keyed with routing and not with the clock tree.
+# The pre-route repair (flow/route_pre.tcl, with the forwarded-clock trim) writes a database of its own,
+# and detailed routing reads it in a fresh process that holds no timer. ORFS's run target does not pass a
+# failed exit on, so each step's database is removed first and the step after it finds none.
+# The router keeps about 46 MB for each finished worker until its batch of some 800 workers ends. With
+# the same routing it peaked at 42.4 GB on jemalloc and at 43.5 GB and more on glibc's malloc (record
+# 2026-12-25 router memory), so it is started on jemalloc and only when that much memory is free.
+ROUTE_MALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+ROUTE_MEMORY_GIB ?= 44
 $(FLOW_BUILD)/route.done: $(FLOW_KEYS)/route.key
+	@test -f $(ROUTE_MALLOC) || { echo "Detailed routing needs jemalloc at $(ROUTE_MALLOC) (Debian package libjemalloc2)"; exit 1; }
+	rm -f $(FLOW_RESULTS)/5_2_route_pre.odb $(FLOW_RESULTS)/5_2_route.odb
 	. $(FLOW_BUILD)/core_size.env && $(ORFS) FLOW_DIE_AREA="$$FLOW_DIE_AREA" \
-		FLOW_CORE_AREA="$$FLOW_CORE_AREA" PRE_DETAIL_ROUTE_TCL=$(abspath flow/route_pre.tcl) \
-		DETAILED_ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) \
-		do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+		FLOW_CORE_AREA="$$FLOW_CORE_AREA" run RUN_SCRIPT=flow/route_prepare.tcl RUN_LOG_NAME_STEM=5_2_route_pre
+	@available=$$(awk '/^(MemAvailable|SwapFree):/ {kb += $$2} END {print int(kb / 1048576)}' /proc/meminfo); \
+		if [ $$available -lt $(ROUTE_MEMORY_GIB) ]; then \
+			echo "Detailed routing needs $(ROUTE_MEMORY_GIB) GiB of free memory and swap; $$available GiB are free"; \
+			exit 1; \
+		fi
+	. $(FLOW_BUILD)/core_size.env && LD_PRELOAD=$(ROUTE_MALLOC) $(ORFS) FLOW_DIE_AREA="$$FLOW_DIE_AREA" \
+		FLOW_CORE_AREA="$$FLOW_CORE_AREA" DETAILED_ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) \
+		run RUN_SCRIPT=flow/route_detail.tcl RUN_LOG_NAME_STEM=5_2_route
+	. $(FLOW_BUILD)/core_size.env && $(ORFS) FLOW_DIE_AREA="$$FLOW_DIE_AREA" \
+		FLOW_CORE_AREA="$$FLOW_CORE_AREA" do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_drt.odb
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/5_route_drt.sdc
 	touch $@

@@ -85,7 +85,9 @@ loop core, which no port budget touches.
 
 The project needs the `signoff` command (the sign-off checks, configured in `signoff/`),
 OpenROAD-flow-scripts with OpenROAD and Yosys (`$FLOW_HOME`), the ASAP7 platform that ships with it,
-Verilator, Icarus Verilog, KLayout's Python module, and Python 3 with pytest and numpy.
+Verilator, Icarus Verilog, KLayout's Python module, Python 3 with pytest and numpy, and jemalloc
+(Debian's `libjemalloc2`), on which detailed routing runs. Detailed routing needs 44 GiB of free
+memory and swap, and `make` stops ahead of it with that message when less is free.
 
 ## Use
 
