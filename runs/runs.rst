@@ -184,3 +184,36 @@ file.
      - 0 router markers; DRC and LVS pass
      - 18,957 (sign-off's cell area)
      - 2026-12-25-whole-run.rst
+   * - 2026-12-25
+     - shift reference
+     - c427728 (flow), whole run's databases
+     - threshold-voltage ECO rerun on the whole run's routed database
+     - n/a
+     - n/a
+     - +1.6 (shift, flow's reading, was -22.5)
+     - n/a
+     - n/a
+     - n/a
+     - 2026-12-25-shift-reference.rst
+   * - 2026-12-25
+     - router memory
+     - 0352d88 (flow), whole run's global route
+     - detailed routing, iterations 0 to 2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 50,247 / 6,697 / 4,623 markers, as the whole run; peak 42,383 MB
+     - n/a
+     - 2026-12-25-router-memory.rst
+   * - 2026-12-25
+     - loop retime
+     - 221f7f6 (RTL and flow)
+     - global route
+     - +0.0 (flow, global route); L1 +5.1, L2 -11.3 at placement
+     - 0.0 (flow)
+     - +10.0 (flow, after the tree)
+     - 0
+     - not run
+     - 25,805 (synthesis)
+     - 2026-12-25-loop-stages.rst

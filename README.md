@@ -6,7 +6,7 @@ three-pixel group a cycle (2.4 Gpixel/s), and sends each slice's stream over its
 source-synchronous lanes. Parameters arrive over an 8-bit register ring. The block holds 14 SRAM
 macros and is signed off in two modes, `func` and `shift`, at SS and FF.
 
-![routed layout of the whole run: cells, SRAM macros and the M5 to M9 straps](runs/2026-12-25-whole-run.png)
+![routed layout of the whole run, placed cells coloured by unit, with the SRAM macros and the pin groups](runs/2026-12-25-whole-run-units.png)
 
 The block is **not signed off**: setup misses by 48.8 ps in the loop core; every other check of
 `signoff` and every own check passes. The figures in the table come from the whole run
@@ -23,6 +23,7 @@ come from it.
 |---|---|---|---|
 | pixel rate, workload frame | 2,400 Mpixel/s | 2,400 (sign-off's goal passes) | whole run, `5a84b01` |
 | core_clk setup, 1.25 ns, 30 ps uncertainty, 5% OCV | slack >= 0 | **-48.8 ps** at 202 of 27,177 endpoints (func, SS; TNS -3.71 ns), all in the loop core; TT +21.5 ps, FF +19.6 ps | whole run, sign-off |
+| the same, after the loop retime, ahead of routing | slack >= 0; +60 ps in each loop stage at placement, +40 ps at global route | 0 endpoints below zero after the clock tree's and global route's repairs (+0.1 and +0.0 ps); loop stages at placement L1 +5.1 ps, L2 -11.3 ps | loop retime, `221f7f6` |
 | hold at SS and FF, 8 ps uncertainty | slack >= 0 | pass: func +3.6 (SS), +11.8 (TT), +1.6 ps (FF); shift +23.2, +12.6, +1.6 ps | whole run, sign-off |
 | clocks: slew, skew at the ports, propagation | sign-off's clocks check | pass (clock slew 44.5 ps at TT, limit 60) | whole run, sign-off |
 | core_clk skew, insertion delay | 80 ps, 350 ps | 65.3 ps; 254.9 to 320.2 ps func, 272.3 to 337.5 ps shift | whole run, own clock report |
@@ -54,7 +55,13 @@ rate-control arithmetic: 37 cells, 32 of them SLVT, and 1.22 ns of data path fro
 `ring_state` against the 1.25 ns period, in the netlist that the one RTL change since freeze (a
 failing reset test) resynthesized with a slower mapping (full pass 3 missed by 7.3 ps on the earlier
 netlist). Four attempts at it are recorded (the tree's arrival, the rebuilt flow, leaf moves, sizing
-on the routed database), none met it; the whole run's -48.8 ps is the best figure. The record check
+on the routed database), none met it; the whole run's -48.8 ps is the best signed-off figure. A fifth,
+in the RTL, retimes the loop (`runs/2026-12-25-loop-stages.rst`): L2 decodes every QP that a group
+can lead to beside the size compares and only chooses among them, and work that L1 did not need moves
+to N or L2. With it the flow's repairs leave no setup endpoint below zero at the clock tree and at
+global route (the whole run: -41.1 and -45.0 ps), but the loop stages keep less than the margin asked
+of them (L1 +5.1 ps and L2 -11.3 ps at placement, against +60 ps), and no routed database of it has
+been signed off. The `make signoff` of the release has not been run on it. The record check
 compares later runs with the whole run's `runs/signoff.csv`; it had nothing to compare in the run
 that wrote it. The SRAM macros have abstract, typical-only models, so every figure that rests on them
 (their timing, their power in the drop analysis, their pins and blockages) is an estimate.
@@ -66,7 +73,9 @@ machine's 15 cores at 12 threads (stage by stage in its record).
 Detailed routing stops after eight iterations; in the whole run it ended with no marker in 1 h 41 at
 12 threads and peaked at 46.7 GiB of the machine's 47.2 GiB (48.3 GB in use and 2.2 GB of swap at the
 most), about the same peak as at 10 and 14 threads, so the router's memory follows the design and not
-the thread count. The hand-off views (`make handoff`) were written from the whole run's final
+the thread count. The router now runs in a process of its own on jemalloc, and on the whole run's
+input it peaked at 42,383 MB through three iterations with the same markers and wire length
+(`runs/2026-12-25-router-memory.rst`). The hand-off views (`make handoff`) were written from the whole run's final
 database; two runs of the views on pass 3's database were byte-identical
 (`runs/2026-12-24-handoff-views.rst`). One bench run (`test=mpp`) uses an 83 MHz lane clock, below
 the specified 625 MHz, to make words wait in the word buffers.
