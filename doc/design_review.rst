@@ -30,8 +30,12 @@ that covers it. Bench runs are named as in ``design.json``; ``flow`` runs are re
        serial path far over two stages.
      - serious
      - One budget for both loops; terms that need no left pixel, residual or size move ahead of
-       the loop; sizes from the unquantized residual; carry-save sums into compares.
-     - placed timing of the loop stages at SS, in ``runs/``; still open, see the run records
+       the loop; sizes from the unquantized residual; carry-save sums into compares; every QP a
+       group can lead to decoded beside the size compares, which only choose among them.
+     - ``scripts/loop_stages.tcl`` in the loop stages record: the whole run's routed block has L1
+       at -5.8 ps and L2 at -48.8 ps at SS; the retime of ``221f7f6`` has L1 +5.1 ps and L2
+       -11.3 ps at placement and no setup endpoint below zero at global route. The +60 ps margin
+       is not met and no routed database of the retime is signed off, so this stays open
    * - R3
      - The history update of group n (three dependent rounds of 32 compares) is needed by group
        n+1 after a reconstruction that already fills both cycles.
