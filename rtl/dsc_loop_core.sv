@@ -767,6 +767,10 @@ module dsc_loop_core
   slot_matches_slice: assert property (@(posedge clk) disable iff (rst_q)
     !(n_valid && !n_first && ring_state.bound && ring_state.tag != n_slice));
 
+  // Exactly one decoded QP is taken, since a select of none would give zero quantizer terms
+  qp_choice_onehot: assert property (@(posedge clk) disable iff (rst_q)
+    !(p_valid && !$onehot(qp_choice)));
+
   // The rate-control table keeps QP within 0 .. 19
   qp_in_range: assert property (@(posedge clk) disable iff (rst_q)
     !(p_valid && qp_next > QP_BITS'(QP_MAX)));

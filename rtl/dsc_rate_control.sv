@@ -153,6 +153,9 @@ module dsc_rate_control
   // Bounds on S: fullness clamps, next band, QP step and ICH
   assign p_step = p_base[19:6];
   assign p_negative_bound = -$signed({p_step[13], p_step});
+  // Below a model size of 4 the difference wraps and the P fullness is not clamped at its maximum. The
+  // fullness then differs from the model's, but a model size below 64 clamps every band to 0, so
+  // neither QP nor the stream depends on it.
   assign p_positive_high = 12'((fullness_max_q - 18'(p_base[5:0])) >> 6);
   assign p_region_bound = 5'd16 - 5'(p_base[9:6]);
   assign p_up_bound = 10'((up_limit_q + $signed(11'(pred_sum)) - 11'sd4) >>> 2) + 10'sd1;
