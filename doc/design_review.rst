@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviewers who had taken no part in i
 only the requirements and the plan. They worked concrete cases through it and reported the faults
 they could show, each with its failing case. A second round of cases (C1 to C5) was found later by
 reading the plan and the requirements. A third round (L1 to L4) reviewed the change to the loop
-core made after the first loop estimate, with the requirements and the plan only. The table keeps each finding, its fix and the test or run
+core made after the first loop estimate, with the requirements and the plan only. A fourth round
+(V1 to V4) reviewed the loop retime after freeze with the requirements, the plan and the change,
+worked cases through it and compared the old and new loop cores in simulation and by proof. The table keeps each finding, its fix and the test or run
 that covers it. Bench runs are named as in ``design.json``; ``flow`` runs are recorded in
 ``runs/``.
 
@@ -238,6 +240,37 @@ that covers it. Bench runs are named as in ``design.json``; ``flow`` runs are re
      - Wrong for this coding: the chroma level is always the luma level plus one, so the RTL
        counts the level in luma terms exactly; the plan's wording now says so.
      - bench ``test=coding`` (case ``ich``); loop unit test
+   * - V1
+     - The retime's first version compares the MPP and ICH outcomes against threshold levels kept
+       in the parameter domain: the loop estimate grows by 5.7% in cells and every L2 register group
+       reads worse (L2 -539 to -949 ps in the estimate).
+     - serious
+     - Not taken: the committed retime compares the clamped fullness as before.
+     - loop stages record: the first version placed at L1 -261.8 and L2 -612.0 ps after global
+       placement, against -56.6 and -259.0 before; the committed retime placed at L1 +5.1 and L2
+       -11.3 ps
+   * - V2
+     - With a mode of 3, which the mode decision never drives, no QP candidate is chosen and the
+       quantizer terms would be all zero rather than those of QP 0.
+     - note
+     - P is chosen for every mode other than MPP and ICH, as before the retime, and an assertion
+       requires exactly one choice whenever a group leaves L2.
+     - assertion ``qp_choice_onehot`` in every loop unit test and bench run; seen to fail on a
+       copy whose MPP choice also fires on ICH groups
+   * - V3
+     - Below a model size of 4 the positive fullness bound wraps, so a P group's fullness is not
+       clamped at the maximum and differs from the model's (found for the RTL before the retime
+       too).
+     - note
+     - Kept, with a comment: below a model size of 64 every band clamps to 0, so neither QP nor the
+       stream depends on the fullness.
+     - the reviewer's loop runs at model sizes 0 and 2 matched the model's stream bit for bit;
+       not in the project's unit tests
+   * - V4
+     - Header comments of the loop core and the rate control still describe the old boundary.
+     - minor
+     - Brought to the new boundary in the committed retime.
+     - read in ``221f7f6``
    * - P1
      - Found by sign-off on full pass 3, not by review: the plan's grid (M5 and M6 straps, one
        1.6 um M8 and M9 strap per rail every 20 um, the SRAMs joined only by the M5 straps over
