@@ -563,17 +563,27 @@ module dsc_loop_core
     end
   end
 
-  // Quantizer terms of every candidate QP. The decode runs beside the size compares, and the compares
-  // only pick one of the results.
+  // Quantizer terms of the next QP. They depend on ql alone, so every candidate QP is decoded to a
+  // one-hot ql beside the size compares, the compares only pick one of those, and each term is an OR
+  // of the picked bits.
+  localparam int QL_VALUES = QP_MAX / 2 + 1;
+
   quant_t quant_next;
 
   always_comb begin
-    logic [$bits(quant_t)-1:0] chosen;
-    chosen = '0;
+    logic [QL_VALUES-1:0]       ql_chosen;
+    logic [$bits(quant_t)-1:0] terms;
+    ql_chosen = '0;
     for (int k = 0; k < QP_CANDIDATES; k++) begin
-      chosen = chosen | (decode(qp_candidate[k]) & {$bits(quant_t){qp_choice[k]}});
+      for (int q = 0; q < QL_VALUES; q++) begin
+        ql_chosen[q] = ql_chosen[q] | (qp_choice[k] && (qp_candidate[k] >> 1) == QP_BITS'(q));
+      end
     end
-    quant_next = quant_t'(chosen);
+    terms = '0;
+    for (int q = 0; q < QL_VALUES; q++) begin
+      terms = terms | (decode(QP_BITS'(2 * q)) & {$bits(quant_t){ql_chosen[q]}});
+    end
+    quant_next = quant_t'(terms);
   end
 
   // Next loop state
