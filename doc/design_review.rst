@@ -6,8 +6,10 @@ only the requirements and the plan. They worked concrete cases through it and re
 they could show, each with its failing case. A second round of cases (C1 to C5) was found later by
 reading the plan and the requirements. A third round (L1 to L4) reviewed the change to the loop
 core made after the first loop estimate, with the requirements and the plan only. A fourth round
-(V1 to V4) reviewed the loop retime after freeze with the requirements, the plan and the change,
-worked cases through it and compared the old and new loop cores in simulation and by proof. The table keeps each finding, its fix and the test or run
+(V1 to V4) reviewed the loop retime after freeze (``221f7f6``) with the requirements, the plan and
+the change, worked cases through it and compared the old and new loop cores in simulation and by
+proof. The retime is not in the RTL at ``04a6842`` (loop stages record), and V2's assertion and V3's
+comment went in with it (``931e564``). The table keeps each finding, its fix and the test or run
 that covers it. Bench runs are named as in ``design.json``; ``flow`` runs are recorded in
 ``runs/``.
 
@@ -36,8 +38,9 @@ that covers it. Bench runs are named as in ``design.json``; ``flow`` runs are re
        group can lead to decoded beside the size compares, which only choose among them.
      - ``scripts/loop_stages.tcl`` in the loop stages record: the whole run's routed block has L1
        at -5.8 ps and L2 at -48.8 ps at SS; the retime of ``221f7f6`` has L1 +5.1 ps and L2
-       -11.3 ps at placement and no setup endpoint below zero at global route. The +60 ps margin
-       is not met and no routed database of the retime is signed off, so this stays open
+       -11.3 ps at placement and no setup endpoint below zero at global route, but it starts at
+       57.08% utilization on the frozen outline and is not in the RTL at ``04a6842``. The +60 ps
+       margin is not met and nothing retimed is routed, so this stays open
    * - R3
      - The history update of group n (three dependent rounds of 32 compares) is needed by group
        n+1 after a reconstruction that already fills both cycles.
@@ -262,8 +265,8 @@ that covers it. Bench runs are named as in ``design.json``; ``flow`` runs are re
        clamped at the maximum and differs from the model's (found for the RTL before the retime
        too).
      - note
-     - Kept, with a comment: below a model size of 64 every band clamps to 0, so neither QP nor the
-       stream depends on the fullness.
+     - Kept, since below a model size of 64 every band clamps to 0 and neither QP nor the stream
+       depends on the fullness; the comment saying so is in ``931e564``, not at ``04a6842``.
      - the reviewer's loop runs at model sizes 0 and 2 matched the model's stream bit for bit;
        not in the project's unit tests
    * - V4

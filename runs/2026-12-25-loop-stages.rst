@@ -102,7 +102,7 @@ version                    synth area  L1 after GPL  L2 after GPL  L1 placed    
 committed RTL (whole run)  24,767      -56.6         -259.0        -2.0          -34.3
 first version              25,857      -261.8        -612.0        not placed    not placed
 without candidate decode   25,242      -102.6        -265.0        not placed    not placed
-retime (committed)         25,805      +8.1          -132.9        +5.1          -11.3
+retime, full decode        25,805      +8.1          -132.9        +5.1          -11.3
 =========================  ==========  ============  ============  ============  ============
 
 Areas are Yosys's chip area in um2; slacks are in ps at SS with placement estimates and ideal clocks.
@@ -111,7 +111,7 @@ still dominate; "placed" is ``3_place.odb``. The first version's placement repai
 -132 ps, far from the committed RTL's -49.9 ps at the lane outputs, and the version without the
 candidate decode was stopped after global placement.
 
-After global placement the retime's L2 worst is ``n_level`` (-132.9 ps), whose ``ahead_state``
+After global placement the full-decode retime's L2 worst is ``n_level`` (-132.9 ps), whose ``ahead_state``
 register still drives 59 fF there, with ``ring_state`` at -71.1 ps. After the placement's repair the
 worst L2 path starts at the ICH candidate (``ich_below_q`` through the range count, the range's QP
 limits, the clamp, the decode and the choice) and no longer runs through the sizes. L1's worst groups
@@ -120,7 +120,7 @@ are ``p_rec`` (+5.1 ps) and ``mpp_below_q`` (+8.8 ps).
 The clock tree and global route
 -------------------------------
 
-The retime went on through the clock tree and global routing with the committed flow, at 8 threads.
+The full-decode retime (``221f7f6``) went on through the clock tree and global routing with the committed flow, at 8 threads.
 The figures are those of each stage's own setup repair (its closing line, with propagated clocks and
 the stage's parasitics, margin 0):
 
@@ -139,3 +139,38 @@ and 45 ps, but it does not leave the margin asked of it (+60 ps in both stages a
 at global route). The repairs aim at zero (``SETUP_SLACK_MARGIN = 0``), and the retimed block only
 just reaches it. The loop-stage split cannot be read at global route with the script: the guides in
 the database give no wire estimate (GRT-0008), so the figure above is the stage's own.
+
+The start utilization, and where the RTL stands
+-----------------------------------------------
+
+CI's floorplan check holds a netlist on the frozen outline to a start utilization of at most 56%
+(with 0.5% of tolerance). The full-decode retime starts at 57.08% and fails it (CI on ``8aeb771``,
+``check_floorplan: FAIL ... start utilization 57.08% on the frozen outline, at most 56%``); the
+release's netlist starts at 54.97%. Most of the growth is the eleven decodes of 171 quantizer bits
+and their choice. A compact form (``e5346d2``) decodes each candidate to a one-hot ql instead, picks
+one of those, and forms every quantizer term as an OR of the picked bits. It starts at 56.46% and
+passed CI, the bench, the unit benches, mutants, coverage, the reset simulation and sign-off's rtl
+and equiv checks, but it placed much worse:
+
+==========================  ============  ============  ==========================================
+version                     L1 after GPL  L2 after GPL  placement repair, closing line
+==========================  ============  ============  ==========================================
+release RTL (whole run)     -56.6         -259.0        -49.9 ps at ``lane_valid[0]``, 198 ends
+retime, full decode         +8.1          -132.9        -49.9 ps at ``lane_data[33]``, 68 ends
+retime, compact decode      -163.6        -834.7        -184.2 ps at ``n_level[221]``, 607 ends
+==========================  ============  ============  ==========================================
+
+The compact form's worst paths run into ``n_level``, the history levels that N forms from the state
+in L2 (``ahead_state``), as in the first version, although neither changes that logic. That path
+moves by hundreds of picoseconds from one placement to the next, and a retime that does not also fix
+its placement cannot be judged on the loop alone. The compact form's clock tree was stopped at
+-148.5 ps.
+
+So the RTL at ``04a6842`` is the release's again, and the retime stays in the history:
+``221f7f6`` for the full-decode form with the review's assertion (``931e564``), ``e5346d2`` for the
+compact form. A routed run of the full-decode form was started on its global route and stopped in
+the first iteration of detailed routing (peak 42.5 GB so far), when the utilization fault was found.
+
+Not done: the +60 ps and +40 ps margins; a placement of the full-decode form with less area; a fix of
+the ``n_level`` path's placement; the loop-stage split at global route (the script cannot estimate
+wires from the stored guides, GRT-0008). The whole ``make signoff`` and release 1.1 were not run.

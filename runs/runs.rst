@@ -207,13 +207,24 @@ file.
      - n/a
      - 2026-12-25-router-memory.rst
    * - 2026-12-25
-     - loop retime
+     - loop retime, full decode
      - 221f7f6 (RTL and flow)
      - global route
      - +0.0 (flow, global route); L1 +5.1, L2 -11.3 at placement
      - 0.0 (flow)
      - +10.0 (flow, after the tree)
      - 0
-     - not run
+     - not run; start utilization 57.08%, over the floorplan check
      - 25,805 (synthesis)
+     - 2026-12-25-loop-stages.rst
+   * - 2026-12-25
+     - loop retime, compact decode
+     - e5346d2 (RTL and flow)
+     - placement, clock tree stopped
+     - -184.2 (flow, placement repair)
+     - -40.41 (flow)
+     - n/a
+     - n/a
+     - not run
+     - 25,500 (synthesis)
      - 2026-12-25-loop-stages.rst

@@ -23,7 +23,7 @@ come from it.
 |---|---|---|---|
 | pixel rate, workload frame | 2,400 Mpixel/s | 2,400 (sign-off's goal passes) | whole run, `5a84b01` |
 | core_clk setup, 1.25 ns, 30 ps uncertainty, 5% OCV | slack >= 0 | **-48.8 ps** at 202 of 27,177 endpoints (func, SS; TNS -3.71 ns), all in the loop core; TT +21.5 ps, FF +19.6 ps | whole run, sign-off |
-| the same, after the loop retime, ahead of routing | slack >= 0; +60 ps in each loop stage at placement, +40 ps at global route | 0 endpoints below zero after the clock tree's and global route's repairs (+0.1 and +0.0 ps); loop stages at placement L1 +5.1 ps, L2 -11.3 ps | loop retime, `221f7f6` |
+| the same, after a loop retime not in the RTL at this commit | slack >= 0; +60 ps in each loop stage at placement, +40 ps at global route | full-decode form: 0 endpoints below zero after the clock tree's and global route's repairs (+0.1 and +0.0 ps), loop stages at placement L1 +5.1 ps, L2 -11.3 ps, but start utilization 57.08% (limit 56%); compact form: 56.46%, placed at -184.2 ps | loop retime, `221f7f6` and `e5346d2` |
 | hold at SS and FF, 8 ps uncertainty | slack >= 0 | pass: func +3.6 (SS), +11.8 (TT), +1.6 ps (FF); shift +23.2, +12.6, +1.6 ps | whole run, sign-off |
 | clocks: slew, skew at the ports, propagation | sign-off's clocks check | pass (clock slew 44.5 ps at TT, limit 60) | whole run, sign-off |
 | core_clk skew, insertion delay | 80 ps, 350 ps | 65.3 ps; 254.9 to 320.2 ps func, 272.3 to 337.5 ps shift | whole run, own clock report |
@@ -56,12 +56,14 @@ rate-control arithmetic: 37 cells, 32 of them SLVT, and 1.22 ns of data path fro
 failing reset test) resynthesized with a slower mapping (full pass 3 missed by 7.3 ps on the earlier
 netlist). Four attempts at it are recorded (the tree's arrival, the rebuilt flow, leaf moves, sizing
 on the routed database), none met it; the whole run's -48.8 ps is the best signed-off figure. A fifth,
-in the RTL, retimes the loop (`runs/2026-12-25-loop-stages.rst`): L2 decodes every QP that a group
+in the RTL, retimed the loop (`runs/2026-12-25-loop-stages.rst`): L2 decodes every QP that a group
 can lead to beside the size compares and only chooses among them, and work that L1 did not need moves
-to N or L2. With it the flow's repairs leave no setup endpoint below zero at the clock tree and at
-global route (the whole run: -41.1 and -45.0 ps), but the loop stages keep less than the margin asked
-of them (L1 +5.1 ps and L2 -11.3 ps at placement, against +60 ps), and no routed database of it has
-been signed off. The `make signoff` of the release has not been run on it. The record check
+to N or L2. That form (`221f7f6`) left no setup endpoint below zero at the clock tree and at global
+route (the whole run: -41.1 and -45.0 ps), short of the asked margin (L1 +5.1 ps and L2 -11.3 ps at
+placement, against +60 ps), but its netlist starts at 57.08% on the frozen outline, over the
+floorplan check's 56%, so CI fails on it. A compact form (`e5346d2`) fits at 56.46% and passes CI,
+but placed at -184.2 ps on the history-level path. The RTL at this commit is therefore the
+release's, and the retime waits in the history. The record check
 compares later runs with the whole run's `runs/signoff.csv`; it had nothing to compare in the run
 that wrote it. The SRAM macros have abstract, typical-only models, so every figure that rests on them
 (their timing, their power in the drop analysis, their pins and blockages) is an estimate.
