@@ -92,6 +92,12 @@ removed), so `signoff run signoff/dsc_encoder.toml --release` was not run. The o
 per-lane skew report from the final database (`build/handoff/`); they carry the setup miss inside the
 loop core, which no port budget touches.
 
+Since the release the flow has changed in two places, each checked on the whole run's own data and
+not in a whole run of its own. Detailed routing runs in a process of its own on jemalloc, and gave
+the same markers and wire length through three iterations. The threshold-voltage ECO reads its
+parasitics for each corner and sets the tester budgets afresh, and on the whole run's routed database
+it made the same 53 swaps and wrote a byte-identical database (`runs/2026-12-25-shift-reference.rst`).
+
 ## Tools
 
 The project needs the `signoff` command (the sign-off checks, configured in `signoff/`),
