@@ -326,8 +326,13 @@ model-test:
 
 unit:
 	for unit in infra lane mux front loop; do bash tests/unit/$$unit/run.sh || exit 1; done
+	bash tests/unit/loop/level_proof.sh
 
-.PHONY: xcheck xcheck-fault
+# The history-level proof must reject a copy whose level encoder loses the odd levels
+level-proof-fault:
+	! bash tests/unit/loop/level_proof.sh --fault
+
+.PHONY: xcheck xcheck-fault level-proof-fault
 
 xcheck:
 	bash tests/xcheck/run.sh
@@ -356,5 +361,5 @@ early: ci-flow
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED_GP) --out build/signoff/early -j $(NUM_CORES)
 
 # The test command of the repository
-ci: check-cases model-test unit xcheck function early flow-case-pin-side
-	@echo "ci: 8 passed, 0 failed"
+ci: check-cases model-test unit level-proof-fault xcheck function early flow-case-pin-side
+	@echo "ci: 9 passed, 0 failed"
