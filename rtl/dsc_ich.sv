@@ -4,6 +4,7 @@
 // worked out a stage earlier, so they only need a compare with this group's ql.
 // The previous group's three reconstructions, when its push is still pending,
 // are compared here in full and take indices 0 to 2 ahead of the older entries.
+// The lowest matching entry of each pixel is picked in the next stage.
 module dsc_ich
   import dsc_pkg::*;
 (
@@ -14,8 +15,7 @@ module dsc_ich
   input  logic [2:0][HISTORY_ENTRIES-1:0][3:0]            level,
   input  logic                                            newest_valid,
   input  logic [2:0][$bits(pixel_t)-1:0]                  newest,
-  output logic [2:0][4:0]                                 index,
-  output logic                                            possible
+  output logic [2:0][HISTORY_ENTRIES-1:0]                 match
 );
 
   localparam int WIDE = C_BITS + 2;
@@ -41,9 +41,6 @@ module dsc_ich
         && near(entry.cg, sample.cg, chroma);
   endfunction
 
-  logic [2:0][HISTORY_ENTRIES-1:0] match;
-  logic [2:0]                      found;
-
   // Candidates in index order
   always_comb begin
     for (int i = 0; i < 3; i++) begin
@@ -61,21 +58,5 @@ module dsc_ich
       end
     end
   end
-
-  // Lowest matching entry
-  always_comb begin
-    for (int i = 0; i < 3; i++) begin
-      index[i] = '0;
-      found[i] = 1'b0;
-      for (int j = HISTORY_ENTRIES - 1; j >= 0; j--) begin
-        if (match[i][j]) begin
-          index[i] = 5'(j);
-          found[i] = 1'b1;
-        end
-      end
-    end
-  end
-
-  assign possible = &found;
 
 endmodule

@@ -4,9 +4,10 @@
 // terms from the line above and the least ql at which each older history entry
 // matches each pixel, then two cycles in the loop (L1 and L2). L1 quantizes and
 // reconstructs the three pixels of every component side by side, runs MPP, the
-// ICH search and the rate-control bounds. L2 sizes the residuals, picks the mode
-// and the next QP, and decodes that QP into the quantizer terms of the slice's
-// next group. The engine is C-slow: each slice's loop state, its 32-entry
+// ICH compares and the rate-control bounds. L2 sizes the residuals, picks the ICH
+// entries and the mode, and takes the next QP and its quantizer terms from those
+// of every QP that the group can lead to, decoded beside the size compares. The
+// engine is C-slow: each slice's loop state, its 32-entry
 // history included, circulates in a ring of SLICES registers, and an empty slot
 // passes the state on unchanged. A group's history push is made as its slice's
 // state passes L1 the next time, so the previous group's pixels are compared in
@@ -159,13 +160,24 @@ module dsc_loop_core
     end
   end
 
+  // BP source of each pixel, one-hot over the nine left pixels
+  logic [2:0][8:0] bp_select;
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      for (int k = 0; k < 9; k++) begin
+        bp_select[i][k] = 32'(group.bp_vector) == k + 1 + i;
+      end
+    end
+  end
+
   logic                         n_valid;
   logic [SLICE_BITS-1:0]        n_slice;
   logic                         n_first;
   logic                         n_last;
   logic                         n_col0;
   logic                         n_use_bp;
-  logic [3:0]                   n_vector;
+  logic [2:0][8:0]              n_bp_select;
   logic [2:0][2:0][C_BITS-1:0]  n_orig;
   logic [2:0][2:0][C_BITS-1:0]  n_above;
   logic [2:0][2:0][C_BITS-1:0]  n_above_left;
@@ -183,7 +195,7 @@ module dsc_loop_core
     n_last <= group.last;
     n_col0 <= group.col0;
     n_use_bp <= group.use_bp && !group.line0 && !group.col0;
-    n_vector <= group.bp_vector;
+    n_bp_select <= bp_select;
     n_orig <= orig;
     n_above <= above;
     n_above_left <= above_left;
@@ -284,9 +296,7 @@ module dsc_loop_core
       for (int i = 0; i < 3; i++) begin
         bp_prediction[c][i] = '0;
         for (int k = 0; k < 9; k++) begin
-          if (32'(n_vector) == k + 1 + i) begin
-            bp_prediction[c][i] = component(state.left_pixels[k], c);
-          end
+          bp_prediction[c][i] = bp_prediction[c][i] | (component(state.left_pixels[k], c) & {C_BITS{n_bp_select[i][k]}});
         end
       end
     end
@@ -296,7 +306,6 @@ module dsc_loop_core
   logic [2:0][2:0][C_BITS-1:0]  rec;
   logic [2:0][2:0][C_BITS:0]    mpp_residual;
   logic [2:0][2:0][C_BITS-1:0]  mpp_rec;
-  logic [2:0][3:0]              mpp_size;
 
   for (genvar c = 0; c < 3; c++) begin : g_component
     localparam int BITS = (c == 0) ? Y_BITS : C_BITS;
@@ -341,13 +350,11 @@ module dsc_loop_core
     );
 
     dsc_mpp #(.BITS(BITS)) u_mpp (
-      .ql(state.quant.component_ql[K]),
       .mask(state.quant.mask[K][BITS-1:0]),
       .rounding(state.quant.rounding[K][BITS-1:0]),
       .orig(component_orig),
       .residual(component_mpp_residual),
-      .rec(component_mpp_rec),
-      .size(mpp_size[c])
+      .rec(component_mpp_rec)
     );
   end
 
@@ -374,9 +381,8 @@ module dsc_loop_core
   end
 
   // ICH search: older entries by level, the previous group's pixels in full
-  logic [2:0][PIXEL_BITS-1:0] orig_pixel;
-  logic [2:0][4:0]            ich_index;
-  logic                       ich_possible;
+  logic [2:0][PIXEL_BITS-1:0]      orig_pixel;
+  logic [2:0][HISTORY_ENTRIES-1:0] ich_match;
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
@@ -392,8 +398,7 @@ module dsc_loop_core
     .level(n_level),
     .newest_valid(ring_state.push_pending && !n_first),
     .newest({ring_state.left_pixels[2], ring_state.left_pixels[1], ring_state.left_pixels[0]}),
-    .index(ich_index),
-    .possible(ich_possible)
+    .match(ich_match)
   );
 
   // L1/L2 register
@@ -408,9 +413,7 @@ module dsc_loop_core
   logic [2:0][2:0][C_BITS-1:0]  p_rec;
   logic [2:0][2:0][C_BITS:0]    p_mpp_residual;
   logic [2:0][2:0][C_BITS-1:0]  p_mpp_rec;
-  logic [2:0][3:0]              p_mpp_size;
-  logic [2:0][4:0]              p_ich_index;
-  logic                         p_ich_possible;
+  logic [2:0][HISTORY_ENTRIES-1:0] p_ich_match;
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -430,9 +433,7 @@ module dsc_loop_core
     p_rec <= rec;
     p_mpp_residual <= mpp_residual;
     p_mpp_rec <= mpp_rec;
-    p_mpp_size <= mpp_size;
-    p_ich_index <= ich_index;
-    p_ich_possible <= ich_possible;
+    p_ich_match <= ich_match;
     if (rst_q) begin
       p_state.bound <= 1'b0;
     end
@@ -442,6 +443,62 @@ module dsc_loop_core
   // L2: sizes, mode, next QP and fullness
   // ---------------------------------------------------------------------------
 
+  // ICH: the lowest matching entry of each pixel
+  logic [2:0][4:0]              ich_index;
+  logic                         ich_possible;
+
+  always_comb begin
+    logic [2:0] found;
+    for (int i = 0; i < 3; i++) begin
+      ich_index[i] = '0;
+      found[i] = |p_ich_match[i];
+      for (int j = HISTORY_ENTRIES - 1; j >= 0; j--) begin
+        if (p_ich_match[i][j]) begin
+          ich_index[i] = 5'(j);
+        end
+      end
+    end
+    ich_possible = &found;
+  end
+
+  // MPP sizes of the quantized residuals
+  localparam int MPP_SIZE_WIDTH = C_BITS + 1;
+
+  logic [2:0][3:0]              mpp_size;
+
+  for (genvar c = 0; c < 3; c++) begin : g_mpp_size
+    logic [MPP_SIZE_WIDTH-1:0] folded;
+    logic                      negative;
+    logic [3:0]                length;
+    logic [3:0]                component_ql;
+
+    always_comb begin
+      folded = '0;
+      negative = 1'b0;
+      for (int i = 0; i < 3; i++) begin
+        folded = folded | (p_mpp_residual[c][i] ^ {MPP_SIZE_WIDTH{p_mpp_residual[c][i][C_BITS]}});
+        negative = negative | p_mpp_residual[c][i][C_BITS];
+      end
+    end
+
+    dsc_size #(.WIDTH(MPP_SIZE_WIDTH)) u_size (
+      .value(folded),
+      .length(length)
+    );
+
+    assign component_ql = (c == 0) ? p_ql : p_ql + 4'd1;
+
+    always_comb begin
+      if (length > component_ql) begin
+        mpp_size[c] = length - component_ql + 4'd1;
+      end else if (negative) begin
+        mpp_size[c] = 4'd1;
+      end else begin
+        mpp_size[c] = 4'd0;
+      end
+    end
+  end
+
   logic [2:0][3:0]    req;
   logic [2:0][3:0]    coded;
   logic [5:0]         coded_sum;
@@ -449,6 +506,8 @@ module dsc_loop_core
   logic [3:0]         ich_bound;
   logic               ich_beats_mpp;
   logic [QP_BITS-1:0] qp_next;
+  logic [QP_CANDIDATES-1:0][QP_BITS-1:0] qp_candidate;
+  logic [QP_CANDIDATES-1:0] qp_choice;
   logic [17:0]        fullness_next;
 
   dsc_mode_decide u_mode_decide (
@@ -458,7 +517,7 @@ module dsc_loop_core
     .coded_limit(p_coded_limit),
     .pred_over_limit(p_pred_over_limit),
     .ich_bound(ich_bound),
-    .ich_possible(p_ich_possible),
+    .ich_possible(ich_possible),
     .ich_beats_mpp(ich_beats_mpp),
     .req(req),
     .coded(coded),
@@ -483,6 +542,8 @@ module dsc_loop_core
     .mode(mode),
     .ich_bound(ich_bound),
     .ich_beats_mpp(ich_beats_mpp),
+    .qp_candidate(qp_candidate),
+    .qp_choice(qp_choice),
     .qp_next(qp_next),
     .fullness_next(fullness_next)
   );
@@ -493,13 +554,26 @@ module dsc_loop_core
   always_comb begin
     for (int i = 0; i < 3; i++) begin
       if (mode == MODE_ICH) begin
-        final_rec[i] = p_state.history[p_ich_index[i]];
+        final_rec[i] = p_state.history[ich_index[i]];
       end else if (mode == MODE_MPP) begin
         final_rec[i] = make_pixel({p_mpp_rec[2][i], p_mpp_rec[1][i], p_mpp_rec[0][i]});
       end else begin
         final_rec[i] = make_pixel({p_rec[2][i], p_rec[1][i], p_rec[0][i]});
       end
     end
+  end
+
+  // Quantizer terms of every candidate QP. The decode runs beside the size compares, and the compares
+  // only pick one of the results.
+  quant_t quant_next;
+
+  always_comb begin
+    logic [$bits(quant_t)-1:0] chosen;
+    chosen = '0;
+    for (int k = 0; k < QP_CANDIDATES; k++) begin
+      chosen = chosen | (decode(qp_candidate[k]) & {$bits(quant_t){qp_choice[k]}});
+    end
+    quant_next = quant_t'(chosen);
   end
 
   // Next loop state
@@ -513,13 +587,13 @@ module dsc_loop_core
       next_state.recent = {p_state.recent[0], mode != MODE_ICH};
       next_state.push_pending = mode != MODE_ICH;
       next_state.qp = qp_next;
-      next_state.quant = decode(qp_next);
+      next_state.quant = quant_next;
       next_state.fullness = fullness_next;
       for (int c = 0; c < 3; c++) begin
         if (mode == MODE_P) begin
           next_state.pred_base[c] = 5'(req[c]) + 5'(p_ql);
         end else if (mode == MODE_MPP) begin
-          next_state.pred_base[c] = 5'(p_mpp_size[c]) + 5'(p_ql);
+          next_state.pred_base[c] = 5'(mpp_size[c]) + 5'(p_ql);
         end
       end
       next_state.left_pixels = {p_state.left_pixels[5:0], final_rec[0], final_rec[1], final_rec[2]};
@@ -554,7 +628,7 @@ module dsc_loop_core
     y_coded <= coded;
     y_residual <= p_residual;
     y_mpp_residual <= p_mpp_residual;
-    y_ich_index <= p_ich_index;
+    y_ich_index <= ich_index;
   end
 
   // Start of a slice. QP, its quantizer terms and the fullness are set as the state enters
@@ -692,6 +766,10 @@ module dsc_loop_core
   // A slice's groups must reach L1 in the ring slot that holds its state
   slot_matches_slice: assert property (@(posedge clk) disable iff (rst_q)
     !(n_valid && !n_first && ring_state.bound && ring_state.tag != n_slice));
+
+  // Exactly one decoded QP is taken, since a select of none would give zero quantizer terms
+  qp_choice_onehot: assert property (@(posedge clk) disable iff (rst_q)
+    !(p_valid && !$onehot(qp_choice)));
 
   // The rate-control table keeps QP within 0 .. 19
   qp_in_range: assert property (@(posedge clk) disable iff (rst_q)

@@ -1,4 +1,4 @@
-// Midpoint prediction of one component of a group: residuals, reconstruction and size
+// Midpoint prediction of one component of a group: residuals and reconstruction
 //
 // The residual leaves unshifted, x = e + o + (e < 0), so that q = x >>> ql. The
 // clamp of q to bits - ql bits is a clamp of x below 2 ** (bits - 1), whatever ql
@@ -6,25 +6,16 @@
 module dsc_mpp #(
   parameter int BITS = 11
 ) (
-  input  logic [3:0]                 ql,
   input  logic [BITS-1:0]            mask,
   input  logic [BITS-1:0]            rounding,
   input  logic [2:0][BITS-1:0]       orig,
   output logic [2:0][BITS:0]         residual,
-  output logic [2:0][BITS-1:0]       rec,
-  output logic [3:0]                 size
+  output logic [2:0][BITS-1:0]       rec
 );
 
-  localparam int SIZE_WIDTH = 12;
   localparam logic signed [BITS+1:0] LIMIT = (BITS+2)'((1 << (BITS - 1)) - 1);
 
-  logic [SIZE_WIDTH-1:0]    folded;
-  logic                     negative;
-  logic [3:0]               length;
-
   always_comb begin
-    folded = '0;
-    negative = 1'b0;
     for (int i = 0; i < 3; i++) begin
       logic signed [BITS+1:0] error;
       logic signed [BITS+1:0] level;
@@ -38,24 +29,6 @@ module dsc_mpp #(
       residual[i] = clamped[BITS:0];
       step = clamped & ~{2'b00, mask};
       rec[i] = {~step[BITS-1], step[BITS-2:0]};
-      folded = folded | SIZE_WIDTH'(clamped[BITS:0] ^ {(BITS+1){clamped[BITS+1]}});
-      negative = negative | clamped[BITS+1];
-    end
-  end
-
-  // Size over the three residuals after the shift by ql
-  dsc_size #(.WIDTH(SIZE_WIDTH)) u_size (
-    .value(folded),
-    .length(length)
-  );
-
-  always_comb begin
-    if (length > ql) begin
-      size = length - ql + 4'd1;
-    end else if (negative) begin
-      size = 4'd1;
-    end else begin
-      size = 4'd0;
     end
   end
 

@@ -12,6 +12,8 @@ package dsc_pkg;
   localparam int C_BITS = 11;
   localparam int QP_BITS = 5;
   localparam int QP_MAX = 19;
+  // QPs that a group can lead to: P's nine pairs of fullness band and step, then MPP's and ICH's
+  localparam int QP_CANDIDATES = 11;
   localparam int RESIDUAL_BITS = 12;
   localparam int MAX_SE = 32;
   localparam int MUX_WORD_BITS = 64;

@@ -6,8 +6,8 @@
 // with S the sum of the coded sizes, so every decision turns into a compare of
 // S against a bound. Over the 28 values S can take in P mode the fullness moves
 // by less than two threshold steps of 1,024, so only three fullness bands can
-// result, and their range counts are counted ahead. The second stage only
-// compares S and picks QP and the fullness.
+// result, and their threshold compares are made ahead. The second stage compares
+// S, which only chooses among QPs and fullness values formed beside it.
 module dsc_rate_control
   import dsc_pkg::*;
 (
@@ -33,6 +33,8 @@ module dsc_rate_control
   input  logic [1:0]              mode,
   output logic [3:0]              ich_bound,
   output logic                    ich_beats_mpp,
+  output logic [QP_CANDIDATES-1:0][QP_BITS-1:0] qp_candidate,
+  output logic [QP_CANDIDATES-1:0] qp_choice,
   output logic [QP_BITS-1:0]      qp_next,
   output logic [17:0]             fullness_next
 );
@@ -100,12 +102,10 @@ module dsc_rate_control
 
   // First stage
   logic signed [19:0]                  p_base;
-  logic signed [9:0]                   band_low;
-  logic [BANDS-1:0][7:0]               band_level;
   logic [BANDS-1:0][RC_THRESHOLDS-1:0] p_below;
   logic signed [13:0]                  p_step;
   logic signed [14:0]                  p_negative_bound;
-  logic signed [14:0]                  p_positive_bound;
+  logic [11:0]                         p_positive_high;
   logic [4:0]                          p_region_bound;
   logic signed [9:0]                   p_up_bound;
   logic signed [9:0]                   p_down_bound;
@@ -118,30 +118,45 @@ module dsc_rate_control
   logic [1:0]                          ich_step;
 
   // Fullness after a P group, less 64 * S
-  assign p_base = $signed({2'b00, fullness}) - $signed(20'(target_q)) + 20'sd64 - $signed(20'({pred_sum, 4'd0}));
-  assign band_low = p_base[19:10];
+  logic signed [19:0]                  f_base;
+  logic                                borrow;
+  logic [BANDS:0][RC_THRESHOLDS-1:0]   level_below;
+
+  assign f_base = $signed({2'b00, fullness}) - $signed(20'(target_q)) + 20'sd64;
+  assign p_base = f_base - $signed(20'({pred_sum, 4'd0}));
+
+  // Threshold compares ahead of the predicted sizes. 16 * pred_sum is below 1,024, so it takes the band
+  // of f_base down by one at most, and p_base's band j is f_base's band j - 1 or j.
+  assign borrow = f_base[9:4] < pred_sum;
 
   always_comb begin
-    for (int j = 0; j < BANDS; j++) begin
+    for (int m = 0; m <= BANDS; m++) begin
       logic signed [10:0] level;
-      level = $signed({band_low[9], band_low}) + 11'(j);
+      logic [7:0]         clamped;
+      level = $signed({f_base[19], f_base[19:10]}) + 11'(m) - 11'sd1;
       if (level < 0) begin
-        band_level[j] = '0;
+        clamped = '0;
       end else if (level > $signed({3'b000, band_max_q})) begin
-        band_level[j] = band_max_q;
+        clamped = band_max_q;
       end else begin
-        band_level[j] = level[7:0];
+        clamped = level[7:0];
       end
       for (int t = 0; t < RC_THRESHOLDS; t++) begin
-        p_below[j][t] = rc_buf_thresh[t] <= band_level[j];
+        level_below[m][t] = rc_buf_thresh[t] <= clamped;
       end
+    end
+    for (int j = 0; j < BANDS; j++) begin
+      p_below[j] = borrow ? level_below[j] : level_below[j + 1];
     end
   end
 
   // Bounds on S: fullness clamps, next band, QP step and ICH
   assign p_step = p_base[19:6];
   assign p_negative_bound = -$signed({p_step[13], p_step});
-  assign p_positive_bound = $signed(15'((fullness_max_q - 18'(p_base[5:0])) >> 6)) - $signed({p_step[13], p_step});
+  // Below a model size of 4 the difference wraps and the P fullness is not clamped at its maximum. The
+  // fullness then differs from the model's, but a model size below 64 clamps every band to 0, so
+  // neither QP nor the stream depends on it.
+  assign p_positive_high = 12'((fullness_max_q - 18'(p_base[5:0])) >> 6);
   assign p_region_bound = 5'd16 - 5'(p_base[9:6]);
   assign p_up_bound = 10'((up_limit_q + $signed(11'(pred_sum)) - 11'sd4) >>> 2) + 10'sd1;
   assign p_down_bound = 10'((down_limit_q + $signed(11'(pred_sum)) - 11'sd1) >>> 2);
@@ -177,10 +192,10 @@ module dsc_rate_control
   // Stage register
   logic [QP_BITS-1:0]                  qp_q;
   logic [BANDS-1:0][RC_THRESHOLDS-1:0] p_below_q;
-  logic [11:0]                         p_step_q;
+  logic signed [13:0]                  p_step_q;
   logic [5:0]                          p_low_q;
   logic signed [14:0]                  p_negative_bound_q;
-  logic signed [14:0]                  p_positive_bound_q;
+  logic [11:0]                         p_positive_high_q;
   logic [4:0]                          p_region_bound_q;
   logic signed [9:0]                   p_up_bound_q;
   logic signed [9:0]                   p_down_bound_q;
@@ -196,10 +211,10 @@ module dsc_rate_control
   always_ff @(posedge clk) begin
     qp_q <= qp;
     p_below_q <= p_below;
-    p_step_q <= p_step[11:0];
+    p_step_q <= p_step;
     p_low_q <= p_base[5:0];
     p_negative_bound_q <= p_negative_bound;
-    p_positive_bound_q <= p_positive_bound;
+    p_positive_high_q <= p_positive_high;
     p_region_bound_q <= p_region_bound;
     p_up_bound_q <= p_up_bound;
     p_down_bound_q <= p_down_bound;
@@ -239,39 +254,61 @@ module dsc_rate_control
   end
 
   // Second stage: compares of S
+  localparam int QP_MPP = 3 * BANDS;
+  localparam int QP_ICH = 3 * BANDS + 1;
+
   logic signed [14:0] sum_wide;
-  logic [1:0]         region;
-  logic [1:0]         p_step_choice;
-  logic [QP_BITS-1:0] qp_p;
+  logic [BANDS-1:0]   region;
+  logic [2:0]         p_step_choice;
   logic [17:0]        fullness_p;
   logic [11:0]        fullness_p_step;
 
   assign sum_wide = $signed({9'd0, coded_sum});
 
+  // One-hot band and QP step of a P group
   always_comb begin
-    if (coded_sum >= 6'(p_region_bound_q) + 6'd16) begin
-      region = 2'd2;
-    end else if (coded_sum >= 6'(p_region_bound_q)) begin
-      region = 2'd1;
-    end else begin
-      region = 2'd0;
-    end
-    if ($signed({4'd0, coded_sum}) >= p_up_bound_q) begin
-      p_step_choice = 2'd2;
-    end else if ($signed({4'd0, coded_sum}) < p_down_bound_q) begin
-      p_step_choice = 2'd0;
-    end else begin
-      p_step_choice = 2'd1;
-    end
-    qp_p = p_qp[region][p_step_choice];
+    logic above_region;
+    logic above_next_region;
+    logic step_up;
+    logic step_down;
+    above_next_region = coded_sum >= 6'(p_region_bound_q) + 6'd16;
+    above_region = coded_sum >= 6'(p_region_bound_q);
+    region = {above_next_region, above_region && !above_next_region, !above_region && !above_next_region};
+    step_up = $signed({4'd0, coded_sum}) >= p_up_bound_q;
+    step_down = $signed({4'd0, coded_sum}) < p_down_bound_q;
+    p_step_choice = {step_up, !step_up && !step_down, !step_up && step_down};
   end
 
-  assign fullness_p_step = p_step_q + 12'(coded_sum);
+  // Every candidate QP is ready ahead of S, and the loop core decodes each one, so S only drives the
+  // choice among them
+  always_comb begin
+    logic p_mode;
+    p_mode = mode != MODE_ICH && mode != MODE_MPP;
+    for (int j = 0; j < BANDS; j++) begin
+      for (int step = 0; step < 3; step++) begin
+        qp_candidate[3 * j + step] = p_qp[j][step];
+        qp_choice[3 * j + step] = p_mode && region[j] && p_step_choice[step];
+      end
+    end
+    qp_candidate[QP_MPP] = mpp_qp;
+    qp_candidate[QP_ICH] = ich_qp;
+    qp_choice[QP_MPP] = mode == MODE_MPP;
+    qp_choice[QP_ICH] = mode == MODE_ICH;
+    qp_next = '0;
+    for (int k = 0; k < QP_CANDIDATES; k++) begin
+      qp_next = qp_next | (qp_candidate[k] & {QP_BITS{qp_choice[k]}});
+    end
+  end
+
+  logic signed [14:0] p_positive_bound;
+
+  assign p_positive_bound = $signed(15'(p_positive_high_q)) - $signed({p_step_q[13], p_step_q});
+  assign fullness_p_step = p_step_q[11:0] + 12'(coded_sum);
 
   always_comb begin
     if (sum_wide < p_negative_bound_q) begin
       fullness_p = '0;
-    end else if (sum_wide > p_positive_bound_q) begin
+    end else if (sum_wide > p_positive_bound) begin
       fullness_p = fullness_max_q;
     end else begin
       fullness_p = {fullness_p_step[11:0], p_low_q};
@@ -280,13 +317,10 @@ module dsc_rate_control
 
   always_comb begin
     if (mode == MODE_ICH) begin
-      qp_next = ich_qp;
       fullness_next = ich_fullness_q;
     end else if (mode == MODE_MPP) begin
-      qp_next = mpp_qp;
       fullness_next = mpp_fullness_q;
     end else begin
-      qp_next = qp_p;
       fullness_next = fullness_p;
     end
   end
