@@ -240,11 +240,6 @@ module dsc_loop_core
   // ---------------------------------------------------------------------------
 
   loop_state_t state;
-  quant_t      start_quant_q;
-
-  always_ff @(posedge clk) begin
-    start_quant_q <= decode(params.initial_qp);
-  end
 
   // Start of a slice
   always_comb begin
@@ -579,8 +574,11 @@ module dsc_loop_core
   // Next loop state
   loop_state_t next_state;
 
+  // An empty slot passes the state on with its quantizer terms decoded again from its QP, so that
+  // the L1/L2 register need not hold them
   always_comb begin
     next_state = p_state;
+    next_state.quant = decode(p_state.qp);
     if (p_valid) begin
       next_state.bound = 1'b1;
       next_state.tag = p_slice;
@@ -641,7 +639,7 @@ module dsc_loop_core
     started = entering;
     if (group_valid && group.first) begin
       started.qp = params.initial_qp;
-      started.quant = start_quant_q;
+      started.quant = decode(params.initial_qp);
       started.fullness = '0;
     end
   end
