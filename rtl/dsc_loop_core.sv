@@ -61,6 +61,7 @@ module dsc_loop_core
     quant_t                             quant;
     logic [17:0]                        fullness;
     logic [2:0][4:0]                    pred_base;
+    logic [PIXEL_BITS-1:0]              left;
     logic [8:0][PIXEL_BITS-1:0]         left_pixels;
   } loop_state_t;
 
@@ -175,14 +176,12 @@ module dsc_loop_core
   logic [SLICE_BITS-1:0]        n_slice;
   logic                         n_first;
   logic                         n_last;
-  logic                         n_col0;
   logic                         n_use_bp;
   logic [2:0][8:0]              n_bp_select;
   logic [2:0][2:0][C_BITS-1:0]  n_orig;
   logic [2:0][2:0][C_BITS-1:0]  n_above;
   logic [2:0][2:0][C_BITS-1:0]  n_above_left;
   logic [2:0][2:0][C_BITS:0]    n_gradient;
-  logic [2:0][C_BITS-1:0]       n_left_start;
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -193,14 +192,12 @@ module dsc_loop_core
     n_slice <= group.slice;
     n_first <= group.first;
     n_last <= group.last;
-    n_col0 <= group.col0;
     n_use_bp <= group.use_bp && !group.line0 && !group.col0;
     n_bp_select <= bp_select;
     n_orig <= orig;
     n_above <= above;
     n_above_left <= above_left;
     n_gradient <= gradient;
-    n_left_start <= left_start;
   end
 
   // History levels against the slice's state one ring position ahead of L1
@@ -287,7 +284,7 @@ module dsc_loop_core
 
   always_comb begin
     for (int c = 0; c < 3; c++) begin
-      left[c] = n_col0 ? n_left_start[c] : component(state.left_pixels[0], c);
+      left[c] = component(state.left, c);
       for (int i = 0; i < 3; i++) begin
         bp_prediction[c][i] = '0;
         for (int k = 0; k < 9; k++) begin
@@ -594,6 +591,7 @@ module dsc_loop_core
           next_state.pred_base[c] = 5'(mpp_size[c]) + 5'(p_ql);
         end
       end
+      next_state.left = final_rec[2];
       next_state.left_pixels = {p_state.left_pixels[5:0], final_rec[0], final_rec[1], final_rec[2]};
     end
   end
@@ -631,7 +629,9 @@ module dsc_loop_core
 
   // Start of a slice. QP, its quantizer terms and the fullness are set as the state enters
   // the last ring register ahead of L1, where the select comes from the front's register,
-  // because a select in L1 would sit in front of every quantizer term.
+  // because a select in L1 would sit in front of every quantizer term. The left sample of a
+  // line's first group is set there too, for the same reason: the state's own left sample
+  // is the last reconstruction of the slice, and the history push keeps reading left_pixels.
   loop_state_t entering;
   loop_state_t started;
 
@@ -641,6 +641,9 @@ module dsc_loop_core
       started.qp = params.initial_qp;
       started.quant = decode(params.initial_qp);
       started.fullness = '0;
+    end
+    if (group_valid && group.col0) begin
+      started.left = make_pixel(left_start);
     end
   end
 

@@ -45,39 +45,41 @@ module dsc_rate_control
   // Parameter-derived terms, one cycle behind the active set. A set is copied
   // only while the engine is empty, and a group spends a cycle in the
   // neighbour stage before it reaches the loop, so the lag is never seen.
-  logic [11:0]          target_q;
-  logic [17:0]          fullness_max_q;
-  logic [7:0]           band_max_q;
-  logic signed [10:0]   up_limit_q;
-  logic signed [10:0]   down_limit_q;
+  logic [11:0]              target_q;
+  logic signed [19:0]       p_offset_q;
+  logic signed [19:0]       ich_offset_q;
+  logic [17:0]              fullness_max_q;
+  logic [11:0]              fullness_high_q;
+  logic [11:0]              fullness_high_less_q;
+  logic [7:0]               band_max_q;
+  logic [RC_THRESHOLDS-1:0] thresh_zero_q;
+  logic [RC_THRESHOLDS-1:0] thresh_max_q;
+  logic signed [10:0]       up_limit_q;
+  logic signed [10:0]       down_limit_q;
 
-  logic [11:0]          target;
+  logic [11:0]              target;
 
   assign target = 12'(bpp) * 12'd3;
 
+  // The target is folded into the fullness offsets of P and ICH, so that L1 adds two terms, not three.
+  // The maximum fullness less a low part of under 64 is the maximum's high part, or one less when the
+  // low part exceeds the maximum's own. A threshold compare of a clamped fullness gives the compare of
+  // 0 or of the maximum's band when the clamp acts, and those are kept here.
   always_ff @(posedge clk) begin
     target_q <= target;
+    p_offset_q <= 20'sd64 - $signed(20'(target));
+    ich_offset_q <= 20'sd272 - $signed(20'(target));
     fullness_max_q <= {rc_model_size, 4'd0};
+    fullness_high_q <= rc_model_size[13:2];
+    fullness_high_less_q <= rc_model_size[13:2] - 12'd1;
     band_max_q <= 8'(rc_model_size >> 6);
+    for (int t = 0; t < RC_THRESHOLDS; t++) begin
+      thresh_zero_q[t] <= rc_buf_thresh[t] == 8'd0;
+      thresh_max_q[t] <= rc_buf_thresh[t] <= 8'(rc_model_size >> 6);
+    end
     up_limit_q <= $signed(11'(target >> 4)) + $signed(11'(rc_tgt_offset_hi));
     down_limit_q <= $signed(11'((target + 12'd15) >> 4)) - $signed(11'(rc_tgt_offset_lo));
   end
-
-  function automatic logic [QP_BITS-1:0] limit_qp(
-    input logic signed [QP_BITS+1:0] value,
-    input logic [QP_BITS-1:0]        low,
-    input logic [QP_BITS-1:0]        high
-  );
-    logic signed [QP_BITS+1:0] result;
-    result = value;
-    if (result < $signed({2'b00, low})) begin
-      result = $signed({2'b00, low});
-    end
-    if (result > $signed({2'b00, high})) begin
-      result = $signed({2'b00, high});
-    end
-    return result[QP_BITS-1:0];
-  endfunction
 
   function automatic logic [3:0] count_ones(input logic [RC_THRESHOLDS-1:0] bits);
     logic [3:0] total;
@@ -86,6 +88,27 @@ module dsc_rate_control
       total = total + 4'(bits[t]);
     end
     return total;
+  endfunction
+
+  // Threshold compares of limit_fullness(value, maximum) in bits 17 to 10, made on the value beside the
+  // clamps
+  function automatic logic [RC_THRESHOLDS-1:0] fullness_below(
+    input logic signed [19:0]                value,
+    input logic [17:0]                       high,
+    input logic [RC_THRESHOLDS-1:0][7:0]     thresh,
+    input logic [RC_THRESHOLDS-1:0]          thresh_zero,
+    input logic [RC_THRESHOLDS-1:0]          thresh_max
+  );
+    logic [RC_THRESHOLDS-1:0] below;
+    for (int t = 0; t < RC_THRESHOLDS; t++) begin
+      below[t] = thresh[t] <= value[17:10];
+    end
+    if (value < 0) begin
+      return thresh_zero;
+    end else if (value > $signed({2'b00, high})) begin
+      return thresh_max;
+    end
+    return below;
   endfunction
 
   function automatic logic [17:0] limit_fullness(
@@ -104,6 +127,7 @@ module dsc_rate_control
   logic signed [19:0]                  p_base;
   logic [BANDS-1:0][RC_THRESHOLDS-1:0] p_below;
   logic signed [13:0]                  p_step;
+  logic signed [19:0]                  p_negative_sum;
   logic signed [14:0]                  p_negative_bound;
   logic [11:0]                         p_positive_high;
   logic [4:0]                          p_region_bound;
@@ -122,7 +146,7 @@ module dsc_rate_control
   logic                                borrow;
   logic [BANDS:0][RC_THRESHOLDS-1:0]   level_below;
 
-  assign f_base = $signed({2'b00, fullness}) - $signed(20'(target_q)) + 20'sd64;
+  assign f_base = $signed({2'b00, fullness}) + p_offset_q;
   assign p_base = f_base - $signed(20'({pred_sum, 4'd0}));
 
   // Threshold compares ahead of the predicted sizes. 16 * pred_sum is below 1,024, so it takes the band
@@ -132,17 +156,14 @@ module dsc_rate_control
   always_comb begin
     for (int m = 0; m <= BANDS; m++) begin
       logic signed [10:0] level;
-      logic [7:0]         clamped;
       level = $signed({f_base[19], f_base[19:10]}) + 11'(m) - 11'sd1;
-      if (level < 0) begin
-        clamped = '0;
-      end else if (level > $signed({3'b000, band_max_q})) begin
-        clamped = band_max_q;
-      end else begin
-        clamped = level[7:0];
-      end
       for (int t = 0; t < RC_THRESHOLDS; t++) begin
-        level_below[m][t] = rc_buf_thresh[t] <= clamped;
+        level_below[m][t] = rc_buf_thresh[t] <= level[7:0];
+      end
+      if (level < 0) begin
+        level_below[m] = thresh_zero_q;
+      end else if (level > $signed({3'b000, band_max_q})) begin
+        level_below[m] = thresh_max_q;
       end
     end
     for (int j = 0; j < BANDS; j++) begin
@@ -152,27 +173,31 @@ module dsc_rate_control
 
   // Bounds on S: fullness clamps, next band, QP step and ICH
   assign p_step = p_base[19:6];
-  assign p_negative_bound = -$signed({p_step[13], p_step});
+  // -floor(p_base / 64) is floor((63 - p_base) / 64), and 63 - p_base is target - 1 - fullness + 16 * pred_sum,
+  // a sum of three terms beside p_base rather than a negation after it
+  assign p_negative_sum = $signed(20'(target_q)) + $signed(~{2'b00, fullness}) + $signed(20'({pred_sum, 4'd0}));
+  assign p_negative_bound = 15'($signed(p_negative_sum[19:6]));
   // Below a model size of 4 the difference wraps and the P fullness is not clamped at its maximum. The
   // fullness then differs from the model's, but a model size below 64 clamps every band to 0, so
   // neither QP nor the stream depends on it.
-  assign p_positive_high = 12'((fullness_max_q - 18'(p_base[5:0])) >> 6);
+  assign p_positive_high = (p_base[5:0] > fullness_max_q[5:0]) ? fullness_high_less_q : fullness_high_q;
   assign p_region_bound = 5'd16 - 5'(p_base[9:6]);
   assign p_up_bound = 10'((up_limit_q + $signed(11'(pred_sum)) - 11'sd4) >>> 2) + 10'sd1;
   assign p_down_bound = 10'((down_limit_q + $signed(11'(pred_sum)) - 11'sd1) >>> 2);
   assign p_ich_bound = 4'((6'd13 + pred_sum) >> 2) + 4'd1;
 
   // MPP and ICH outcomes
-  assign mpp_fullness = limit_fullness($signed({2'b00, fullness}) - $signed(20'(target_q)) + $signed(20'({mpp_bits, 4'd0})),
-                                       fullness_max_q);
-  assign ich_fullness = limit_fullness($signed({2'b00, fullness}) - $signed(20'(target_q)) + 20'sd272,
-                                       fullness_max_q);
+  logic signed [19:0]                  mpp_value;
+  logic signed [19:0]                  ich_value;
+
+  assign mpp_value = $signed({2'b00, fullness}) - $signed(20'(target_q)) + $signed(20'({mpp_bits, 4'd0}));
+  assign ich_value = $signed({2'b00, fullness}) + ich_offset_q;
+  assign mpp_fullness = limit_fullness(mpp_value, fullness_max_q);
+  assign ich_fullness = limit_fullness(ich_value, fullness_max_q);
+  assign mpp_below = fullness_below(mpp_value, fullness_max_q, rc_buf_thresh, thresh_zero_q, thresh_max_q);
+  assign ich_below = fullness_below(ich_value, fullness_max_q, rc_buf_thresh, thresh_zero_q, thresh_max_q);
 
   always_comb begin
-    for (int t = 0; t < RC_THRESHOLDS; t++) begin
-      mpp_below[t] = rc_buf_thresh[t] <= mpp_fullness[17:10];
-      ich_below[t] = rc_buf_thresh[t] <= ich_fullness[17:10];
-    end
     if ($signed(11'(mpp_bits)) > up_limit_q) begin
       mpp_step = 2'd2;
     end else if ($signed(11'(mpp_bits)) < down_limit_q) begin
@@ -236,21 +261,59 @@ module dsc_rate_control
   logic [QP_BITS-1:0]                 mpp_qp;
   logic [QP_BITS-1:0]                 ich_qp;
 
+  // Each candidate is qp + step - 1 held to the limits of its range: a value below the low limit takes
+  // the low limit, or the high one where the two cross, and any other value above the high limit takes
+  // the high limit. The compares with every range's limits are made from qp and the parameters beside
+  // the range counts, so that a count only selects.
+  logic [RC_RANGES-1:0][2:0]          below_low;
+  logic [RC_RANGES-1:0][2:0]          above_high;
+  logic [RC_RANGES-1:0][QP_BITS-1:0]  low_result;
+  logic [2:0][QP_BITS-1:0]            stepped;
+
+  always_comb begin
+    for (int step = 0; step < 3; step++) begin
+      logic signed [QP_BITS+1:0] value;
+      value = $signed({2'b00, qp_q}) + 7'(step) - 7'sd1;
+      stepped[step] = value[QP_BITS-1:0];
+      for (int r = 0; r < RC_RANGES; r++) begin
+        below_low[r][step] = value < $signed({2'b00, rc_min_qp[r]});
+        above_high[r][step] = value > $signed({2'b00, rc_max_qp[r]});
+      end
+    end
+    for (int r = 0; r < RC_RANGES; r++) begin
+      low_result[r] = (rc_min_qp[r] > rc_max_qp[r]) ? rc_max_qp[r] : rc_min_qp[r];
+    end
+  end
+
+  function automatic logic [QP_BITS-1:0] pick_qp(
+    input logic [3:0]                         range,
+    input logic [1:0]                         step,
+    input logic [RC_RANGES-1:0][2:0]          below,
+    input logic [RC_RANGES-1:0][2:0]          above,
+    input logic [RC_RANGES-1:0][QP_BITS-1:0]  low,
+    input logic [RC_RANGES-1:0][QP_BITS-1:0]  high,
+    input logic [2:0][QP_BITS-1:0]            value
+  );
+    if (below[range][step]) begin
+      return low[range];
+    end else if (above[range][step]) begin
+      return high[range];
+    end
+    return value[step];
+  endfunction
+
   always_comb begin
     logic [3:0] range;
     for (int j = 0; j < BANDS; j++) begin
       range = count_ones(p_below_q[j]);
       for (int step = 0; step < 3; step++) begin
-        p_qp[j][step] = limit_qp($signed({2'b00, qp_q}) + 7'(step) - 7'sd1,
-                                 rc_min_qp[range], rc_max_qp[range]);
+        p_qp[j][step] = pick_qp(range, 2'(step), below_low, above_high, low_result, rc_max_qp, stepped);
       end
     end
     range = count_ones(mpp_below_q);
-    mpp_qp = limit_qp($signed({2'b00, qp_q}) + $signed(7'(mpp_step_q)) - 7'sd1,
-                      rc_min_qp[range], rc_max_qp[range]);
+    mpp_qp = pick_qp(range, mpp_step_q, below_low, above_high, low_result, rc_max_qp, stepped);
     range = count_ones(ich_below_q);
-    ich_qp = limit_qp($signed({2'b00, qp_q}) + $signed(7'(ich_step_q)) - 7'sd1,
-                      rc_min_qp[range], rc_max_qp[range]);
+    ich_qp = pick_qp(range, ich_step_q, below_low, above_high, low_result, rc_max_qp, stepped);
   end
 
   // Second stage: compares of S
