@@ -435,19 +435,30 @@ module dsc_loop_core
   // L2: sizes, mode, next QP and fullness
   // ---------------------------------------------------------------------------
 
-  // ICH: the lowest matching entry of each pixel
+  // ICH: the lowest matching entry of each pixel. The reconstruction takes the entry by a one-hot
+  // select of the first match, beside the index that goes to the symbols.
   logic [2:0][4:0]              ich_index;
+  logic [2:0][PIXEL_BITS-1:0]   ich_entry;
   logic                         ich_possible;
 
   always_comb begin
     logic [2:0] found;
     for (int i = 0; i < 3; i++) begin
+      logic [HISTORY_ENTRIES-1:0] earlier;
       ich_index[i] = '0;
       found[i] = |p_ich_match[i];
       for (int j = HISTORY_ENTRIES - 1; j >= 0; j--) begin
         if (p_ich_match[i][j]) begin
           ich_index[i] = 5'(j);
         end
+      end
+      earlier[0] = 1'b0;
+      for (int j = 1; j < HISTORY_ENTRIES; j++) begin
+        earlier[j] = earlier[j-1] | p_ich_match[i][j-1];
+      end
+      ich_entry[i] = '0;
+      for (int j = 0; j < HISTORY_ENTRIES; j++) begin
+        ich_entry[i] = ich_entry[i] | (p_state.history[j] & {PIXEL_BITS{p_ich_match[i][j] && !earlier[j]}});
       end
     end
     ich_possible = &found;
@@ -546,7 +557,7 @@ module dsc_loop_core
   always_comb begin
     for (int i = 0; i < 3; i++) begin
       if (mode == MODE_ICH) begin
-        final_rec[i] = p_state.history[ich_index[i]];
+        final_rec[i] = ich_entry[i];
       end else if (mode == MODE_MPP) begin
         final_rec[i] = make_pixel({p_mpp_rec[2][i], p_mpp_rec[1][i], p_mpp_rec[0][i]});
       end else begin
@@ -771,6 +782,10 @@ module dsc_loop_core
   // Exactly one decoded QP is taken, since a select of none would give zero quantizer terms
   qp_choice_onehot: assert property (@(posedge clk) disable iff (rst_q)
     !(p_valid && !$onehot(qp_choice)));
+
+  // ICH is chosen only where every pixel has a match, which the one-hot entry select needs
+  ich_has_match: assert property (@(posedge clk) disable iff (rst_q)
+    !(p_valid && mode == MODE_ICH && !ich_possible));
 
   // The rate-control table keeps QP within 0 .. 19
   qp_in_range: assert property (@(posedge clk) disable iff (rst_q)
