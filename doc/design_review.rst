@@ -8,8 +8,9 @@ reading the plan and the requirements. A third round (L1 to L4) reviewed the cha
 core made after the first loop estimate, with the requirements and the plan only. A fourth round
 (V1 to V4) reviewed the loop retime after freeze (``221f7f6``) with the requirements, the plan and
 the change, worked cases through it and compared the old and new loop cores in simulation and by
-proof. The retime is not in the RTL at ``04a6842`` (loop stages record), and V2's assertion and V3's
-comment went in with it (``931e564``). The table keeps each finding, its fix and the test or run
+proof. A fifth round (V5 to V8) reviewed the retime as it went back into the RTL with the new history
+levels, the rate-control rewrite and the left sample in the state (``0676a02`` to ``404dcd2``),
+against release 1.0, by proof and by about 9.3 million groups of differential simulation. The table keeps each finding, its fix and the test or run
 that covers it. Bench runs are named as in ``design.json``; ``flow`` runs are recorded in
 ``runs/``.
 
@@ -248,7 +249,9 @@ that covers it. Bench runs are named as in ``design.json``; ``flow`` runs are re
        in the parameter domain: the loop estimate grows by 5.7% in cells and every L2 register group
        reads worse (L2 -539 to -949 ps in the estimate).
      - serious
-     - Not taken: the committed retime compares the clamped fullness as before.
+     - Not taken. The compares of a clamped fullness stay as they were until ``a00a939``, which makes
+       them on the unclamped value beside the clamps and keeps only the two clamped outcomes (a
+       threshold of 0, a threshold at or below the top band) as parameter-domain flags.
      - loop stages record: the first version placed at L1 -261.8 and L2 -612.0 ps after global
        placement, against -56.6 and -259.0 before; the committed retime placed at L1 +5.1 and L2
        -11.3 ps
@@ -266,7 +269,7 @@ that covers it. Bench runs are named as in ``design.json``; ``flow`` runs are re
        too).
      - note
      - Kept, since below a model size of 64 every band clamps to 0 and neither QP nor the stream
-       depends on the fullness; the comment saying so is in ``931e564``, not at ``04a6842``.
+       depends on the fullness; the comment saying so is in the rate control.
      - the reviewer's loop runs at model sizes 0 and 2 matched the model's stream bit for bit;
        not in the project's unit tests
    * - V4
@@ -274,6 +277,42 @@ that covers it. Bench runs are named as in ``design.json``; ``flow`` runs are re
      - minor
      - Brought to the new boundary in the committed retime.
      - read in ``221f7f6``
+   * - V5
+     - A line's first group that a flush or reset cuts off after it has entered the state ring
+       leaves its start sample in the slice's left sample, where the release kept the last
+       reconstruction. It shows only if a slice resumes mid-frame after a clear (one differing
+       symbol record in 2 of 3 seeds of a bench that does so).
+     - minor
+     - None in the RTL. Both versions rely on every slice restarting with a first group after a
+       clear (the release for QP, quantizer terms and fullness), and the front always restarts
+       at line 0, group 0. No assertion states the rule yet.
+     - bench ``core_reset``, ``resets`` and ``reset_lanes``; loop unit tests ``small_flush`` and
+       ``small_reset``; the reviewer's differential runs with 58,655 flushes and resets
+   * - V6
+     - The start-of-slice quantizer terms are decoded from the active set itself, so the loop
+       core now tolerates a later parameter change than the release, whose registered decode lagged
+       by a cycle. The new parameter-domain registers of the rate control lag like the old ones; the
+       front leaves at least nine cycles between a copy and the first group.
+     - note
+     - None needed.
+     - bench ``commit`` and ``reset_commit``; the reviewer's differential runs with the set applied
+       one and two edges before the first group
+   * - V7
+     - The history levels, the threshold compares, the fullness bounds and the candidate limits
+       are rewritten; any slip changes the stream only at rare QPs and fullness values.
+     - note
+     - Proved equal to release 1.0: the history levels by a SAT miter of the whole module, the rate
+       control by miters of each output with its registers transparent, ``qp_next`` in P mode in
+       two halves that meet at the stage register.
+     - ``tests/unit/loop/level_proof.sh`` in ``make unit``, and on the bench's surviving mutant in
+       ``make ci``; the reviewer's proofs, each seen to fail on a broken copy; 9.3 million groups of
+       differential simulation with random and non-monotone parameter sets, 0 mismatches
+   * - V8
+     - The L1/L2 register no longer needs the quantizer terms of the state, since an empty slot
+       decodes them again from its QP.
+     - note
+     - Dropped by synthesis: 155 flops fewer in the L1/L2 register, 112 fewer for the start decode.
+     - flop counts of the synthesized netlists (loop stages record)
    * - P1
      - Found by sign-off on full pass 3, not by review: the plan's grid (M5 and M6 straps, one
        1.6 um M8 and M9 strap per rail every 20 um, the SRAMs joined only by the M5 straps over

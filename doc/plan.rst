@@ -88,15 +88,26 @@ Two loops close at one group time of a slice, which is two core cycles at ``SLIC
   the fullness update and threshold compare give QP of group ``n+1``.
 
 The second loop starts from the end of the first, so both are one serial path of two stages. What
-does not depend on the left pixel, this group's residuals or QP is computed in N, and QP's
-quantizer terms are decoded at the end of L2 for the next group. The ICH update would be a third
+does not depend on the left pixel, this group's residuals or QP is computed in N, including the
+one-hot choice of each pixel's BP source. A group can lead to eleven QPs: one for each of the three
+fullness bands and three QP steps of a P group, one for MPP and one for ICH. Each is formed and
+decoded into quantizer terms in L2 beside the size compares, and the compares only choose one of
+them, so no decode follows the choice. A candidate is the stepped QP held to its range's limits,
+and the compares with the limits of all fifteen ranges are made from QP and the parameters, so
+that a range count only selects. The ICH update would be a third
 loop. We break it by working out in N, for each entry of the history as it stood one group back
 and each pixel, the least quantization level at which they match, so that L1 only compares that
-level with the group's own and checks the three newest reconstructions in full. The push of a
+level with the group's own and checks the three newest reconstructions in full. The level is formed
+as a thermometer of the levels at which each component fails, ORed over the three components and
+encoded once. L1 hands on the match of every entry, and L2 picks the lowest. The push of a
 group's reconstructions is held in the slice's state as a pending push, flagged only after a P or
 MPP group, and made as that state next passes L1, bubble or not; the start of a slice clears it
-with the history. MPP residuals and sizes are worked out in L1 from the quantizer terms that L2
-decoded for the group, since they depend on its QP. The offer
+with the history. The state also holds the left sample of the slice's next group, which L2 writes
+and the ring entry replaces with the line's start value ahead of a line's first group, so L1 has no
+select in front of the predictor. MPP residuals are worked out in L1 from the quantizer terms that
+L2 decoded for the group, since they depend on its QP, and their sizes in L2. The rate control's
+terms that depend only on the parameters (the target folded into the fullness offsets, the
+threshold compares of a clamped fullness) are registered beside the active set. The offer
 rule of the coding chapter (entries below ``new(n) + 26``) comes from the first version, which
 compared against the history two groups back. It is kept as it stands, since it is part of the
 stream and the model follows it. The run record of the second loop estimate has the figures.
