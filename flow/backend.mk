@@ -15,9 +15,10 @@ export FLOW_SDC_FILE = $(SDC_FILE)
 
 # Repair margins
 # Hold is repaired with 10 ps to spare at both corners, since the block's hold inside a chip's flat timing
-# reads a few picoseconds worse than alone.
+# reads a few picoseconds worse than alone. Setup is repaired to 40 ps after the tree and at global route,
+# since routing and extraction moved the loop core's paths by that much.
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 40
 
 # Final report
 # The platform gives M8 and M9 no resistance, which stops the flow's own drop analysis.
