@@ -37,11 +37,12 @@ that covers it. Bench runs are named as in ``design.json``; ``flow`` runs are re
      - One budget for both loops; terms that need no left pixel, residual or size move ahead of
        the loop; sizes from the unquantized residual; carry-save sums into compares; every QP a
        group can lead to decoded beside the size compares, which only choose among them.
-     - ``scripts/loop_stages.tcl`` in the loop stages record: the whole run's routed block has L1
-       at -5.8 ps and L2 at -48.8 ps at SS; the retime of ``221f7f6`` has L1 +5.1 ps and L2
-       -11.3 ps at placement and no setup endpoint below zero at global route, but it starts at
-       57.08% utilization on the frozen outline and is not in the RTL at ``04a6842``. The +60 ps
-       margin is not met and nothing retimed is routed, so this stays open
+     - ``scripts/loop_stages.tcl`` in the loop stages and loop retime records: the whole run's
+       routed block has L1 at -5.8 ps and L2 at -48.8 ps at SS. The retime is in the RTL since
+       ``404dcd2`` with the new history levels; with the flow of ``b0161f8`` it places at L1
+       +58.3 ps and L2 +53.9 ps and closes the tree's and global route's repairs at +40.3 and
+       +40.0 ps (loop retime record). Not routed or signed off yet, and 1.7 and 6.1 ps short of
+       60 ps at placement, so this stays open until the next whole run
    * - R3
      - The history update of group n (three dependent rounds of 32 compares) is needed by group
        n+1 after a reconstruction that already fills both cycles.

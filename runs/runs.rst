@@ -228,3 +228,36 @@ file.
      - not run
      - 25,500 (synthesis)
      - 2026-12-25-loop-stages.rst
+   * - 2026-12-26
+     - new history levels on the release RTL
+     - 0676a02 (RTL)
+     - placement
+     - L1 +2.1, L2 +5.7 at placement (repair margin 0)
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - 14,757 (synthesis, cells only; start utilization 50.61%)
+     - 2026-12-26-loop-retime.rst
+   * - 2026-12-26
+     - loop retime with the new history levels
+     - 404dcd2 (RTL and flow)
+     - global route
+     - +0.0 (flow, global route, margin 0); L1 +38.7, L2 +9.6 at placement
+     - 0.0 (flow)
+     - +10.0 (flow, after global route)
+     - 0
+     - not run
+     - 14,883 (synthesis, cells only; start utilization 50.84%)
+     - 2026-12-26-loop-retime.rst
+   * - 2026-12-26
+     - loop retime, flow with repair margins
+     - 404dcd2 (RTL), b0161f8 (flow)
+     - global route
+     - +40.0 (flow, global route, margin 40); L1 +58.3, L2 +53.9 at placement
+     - 0.0 (flow)
+     - +10.0 (flow, after global route)
+     - 0
+     - not run
+     - 14,883 (synthesis, cells only; start utilization 50.84%)
+     - 2026-12-26-loop-retime.rst

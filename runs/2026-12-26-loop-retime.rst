@@ -1,0 +1,133 @@
+Loop retime with the new history levels, through global route
+===============================================================
+
+The whole run missed setup in the loop core by 48.8 ps at SS, and the retime of the size-to-QP stage
+that closed it at global route (``221f7f6``) started at 57.08% utilization on the frozen outline, over
+the floorplan check's 56.5%. Looking for the area, we measured the fan-in cone of each loop-core
+register group in the synthesized netlist (standard-cell area of every cell between the group's D
+pins and the registers that feed them). The history levels (``n_level``) alone took 5,661 um2 of
+the release's 16,787 um2 of standard cells, and 6,399 um2 in the retime's netlist: 96 copies of
+three bit-length counts and a largest-of-three, 26 cells deep on the worst path. Their depth also
+explains why ``n_level`` moved by hundreds of picoseconds between placements of near-identical
+netlists.
+
+The history levels are now formed as thermometers, one bit for each level at which a component
+fails to match, ORed over the three components and encoded once. ``tests/unit/loop/level_proof.sh``
+proves the module equal to the release formulation for every input (SAT, about 3.5 minutes). On
+the release RTL alone this cut the cone to 3,549 um2 and the start utilization from 54.97% to 50.61%,
+and closed both loop stages at placement. The retime then went back in, with further steps chosen
+from the worst path of each version:
+
+- ``0676a02``: the new history levels.
+- ``52b3b6d``: the retime of ``221f7f6`` and its assertion (``931e564``).
+- ``63295b1``: no registered decode of the initial QP and no quantizer terms in the L1/L2 register;
+  both are decoded from their QP where used (320 flops fewer).
+- ``a00a939``: rate control with the target folded into parameter-domain offsets, threshold
+  compares beside the clamps, the negative bound as a sum beside ``p_base``, the positive bound from
+  a 6-bit compare, and the candidates' limit compares made for all fifteen ranges ahead of the range
+  count. The state carries the next group's left sample, set at the ring entry for a line's first
+  group, which takes the ``col0`` select out of L1.
+- ``404dcd2``: the ICH reconstruction takes its history entry by a one-hot select of the first
+  match, beside the binary index for the symbols.
+
+Each version was placed as a whole block with the committed flow (repair margin 0 at the time) and
+measured with ``scripts/loop_stages.tcl`` at SS in func, ideal clocks, placement parasitics.
+
+==========================  ===========  =============  ============  ============  ============
+version                     start util.  L1 / L2 after  L1 / L2       CTS repair    GRT repair
+                                         GPL (ps)       placed (ps)   (ps)          (ps)
+==========================  ===========  =============  ============  ============  ============
+release (whole run)         54.97%       -56.6 / -259.0 -2.0 / -34.3  -41.1         -45.0
+retime ``221f7f6``          57.08%       +8.1 / -132.9  +5.1 / -11.3  +0.1          +0.0
+release, new levels         50.61%       -29.4 / -147.0 +2.1 / +5.7   not run       not run
+retime, new levels          50.98%       -10.5 / -113.3 +12.3 / -0.5  not run       not run
+and no decoded copies       50.91%       +27.4 / -10.6  +29.1 / -1.4  not run       not run
+and rate control, left      51.31%       +13.4 / -69.0  +15.0 / +13.7 not run       not run
+and one-hot ICH entry       50.84%       +36.7 / -64.0  +38.7 / +9.6  +1.3          +0.0
+==========================  ===========  =============  ============  ============  ============
+
+"After GPL" is ``3_3_place_gp.odb`` before any timing repair; "placed" is ``3_place.odb``. The CTS and
+GRT columns are each stage's own repair at margin 0 (closing WNS, propagated clocks). On the last
+version the tree's repair started at -28.4 ps (42 endpoints) and global route's at -74.1 ps
+(232 endpoints); global route had no overflow and 1,055,181 um of wire, against 1,281,849 um for
+``221f7f6``. Most of what remains after global placement in L2 is the P bands' range count (a
+population count of 14 threshold compares) ahead of the candidate select.
+
+The versions differ from run to run by more than their logic: ABC maps every path against the
+longest one it sees, so a change in one place moves the mapping of others (``p_residual`` went from
++48.0 to +15.0 ps at placement between two versions that do not touch the predictor). The figures
+above are single placements.
+
+Margins
+-------
+
+The repairs aimed at 0 ps, so a placed or routed figure near zero says only that the repair stopped
+there. With the last version's placement we tried the margins asked for, each from the same database:
+
+======================================  ==================  ==================
+repair                                  margin 0            with margin
+======================================  ==================  ==================
+placement, L1 / L2 (margin 60)          +38.7 / +9.6        +58.3 / +53.9
+clock tree, closing WNS (margin 40)     +1.3                +40.2
+global route, closing WNS (margin 40)   +0.0                +40.2
+======================================  ==================  ==================
+
+The clock-tree and global-route runs with margin 40 started from the margin-0 placement. They took
+8.4 and 14.2 minutes against 7.3 and 12.1, resized 181 and 380 cells against 30 and 144, and left no
+overflow. The placement repair stops short of 60 ps in both stages because it ends on the lane
+outputs, whose budgets can only be met once the tree exists (-52.1 ps at ``lane_data`` with either
+margin). The flow now repairs to 60 ps at placement and 40 ps after the tree and at global route
+(``b0161f8``).
+
+The committed flow at ``b0161f8`` (RTL of ``404dcd2``) then ran from placement through global route
+at 8 threads, from the synthesized and floorplanned databases of the last version. Placement gave
+the same figures as the trial to the tenth of a picosecond.
+
+=============================================  =====================================================
+stage                                          result
+=============================================  =====================================================
+placement, loop stages (``3_place.odb``)       L1 +58.3 ps (``p_residual``), L2 +53.9 ps (``ring_state``)
+placement repair, closing line                 -52.1 ps at ``lane_data[60]``, 68 endpoints, 950 cells
+                                               resized, 71 buffers
+clock tree repair (flow SDC, margin 40)        +7.5 ps at the start (74 endpoints under 40),
+                                               +40.3 ps after, 6.1 min for the stage
+loop stages on ``4_cts.odb`` (func SDC,        L1 +36.7 ps (``p_rec``), L2 +17.1 ps (``ring_state``)
+placement parasitics, propagated clocks)
+global route repair (margin 40)                -29.5 ps at the start (459 endpoints under 40),
+                                               +40.0 ps after, no overflow, 1,051,922 um of wire,
+                                               11.0 min for the stage
+hold after global route                        +10.0 ps at both corners (the margin)
+=============================================  =====================================================
+
+The picture ``2026-12-26-loop-retime-units.png`` (``scripts/layout_picture.py --units`` on the
+global-routed database's DEF) shows the placed cells by unit.
+
+The stage repair reads 40.3 ps after the tree where ``scripts/loop_stages.tcl`` reads L2 +17.1 ps
+on the same database. Both use placement parasitics and the same derates; we did not find the cause
+of the 23 ps in the time of this run, so the routed figure is the one to trust. On the worst 20
+paths of each stage at the tree, five x1 cells still drive more than 10 fF (an OAI21x1 into 16.4 fF
+with a 179 ps slew at most); the AOI221x1 into 14.9 fF of the whole run is gone with its path, and
+the repairs did not split these loads.
+
+Function checks
+---------------
+
+On ``404dcd2``: ``make unit`` (all unit benches and the level proof), ``make xcheck``,
+``make xcheck-fault``, ``make level-proof-fault`` and ``make function`` (lock, design, bench 17 of
+17, coverage 3 of 3, mutants 2 of 2) pass. Sign-off's ``rtl`` (6 of 6) and ``equiv`` (6 of 6) passed
+on the placed database of ``a00a939``'s RTL; the one-hot ICH entry came later and was not run
+through them. The mutant draw leaves one survivor, the level encoder losing levels 1, 3 and 5, which
+the bench cannot see at the QPs it reaches; the level proof rejects exactly that mutant
+(``make level-proof-fault``). The assertion ``ich_has_match`` was seen to fail in the loop unit
+bench on a copy whose mode decision ignores ``ich_possible``. Old and new rate control were also
+compared in a throwaway differential bench (1.2 million random cycles with the parameters held, 0
+mismatches; four hand-made faults each caught), which is not committed. The fifth review round
+(design review V5 to V8) compared release and new loop cores by proof and in 9.3 million groups of
+simulation.
+
+Not done
+--------
+
+Detailed routing, the final ECOs and sign-off of any of these versions; the whole ``make signoff``
+from a clean checkout and release 1.1. The loop-stage split at global route (the script cannot
+estimate wires from the stored guides), so only each stage's closing WNS is given there.

@@ -8,8 +8,10 @@ macros and is signed off in two modes, `func` and `shift`, at SS and FF.
 
 ![routed layout of the whole run, placed cells coloured by unit, with the SRAM macros and the pin groups](runs/2026-12-25-whole-run-units.png)
 
-The block is **not signed off**: setup misses by 48.8 ps in the loop core; every other check of
-`signoff` and every own check passes. The figures in the table come from the whole run
+The block is **not signed off**: in the last whole run setup missed by 48.8 ps in the loop core, and
+every other check of `signoff` and every own check passed. The RTL has since been retimed in the loop
+core and the flow repairs to setup margins; that version meets setup with 40 ps to spare at global
+route (`runs/2026-12-26-loop-retime.rst`) but has not been routed or signed off. The figures in the table come from the whole run
 (`runs/2026-12-25-whole-run.rst`): `make signoff SIGNOFF_FLAGS=--record NUM_CORES=12` from a clean
 checkout with an empty `build/`, RTL of `d560136`, flow of `5a84b01`, every stage from synthesis to
 the last own check. The run started at `577153e` and stopped once, in the threshold-voltage ECO, on an
@@ -23,7 +25,7 @@ come from it.
 |---|---|---|---|
 | pixel rate, workload frame | 2,400 Mpixel/s | 2,400 (sign-off's goal passes) | whole run, `5a84b01` |
 | core_clk setup, 1.25 ns, 30 ps uncertainty, 5% OCV | slack >= 0 | **-48.8 ps** at 202 of 27,177 endpoints (func, SS; TNS -3.71 ns), all in the loop core; TT +21.5 ps, FF +19.6 ps | whole run, sign-off |
-| the same, after a loop retime not in the RTL at this commit | slack >= 0; +60 ps in each loop stage at placement, +40 ps at global route | full-decode form: 0 endpoints below zero after the clock tree's and global route's repairs (+0.1 and +0.0 ps), loop stages at placement L1 +5.1 ps, L2 -11.3 ps, but start utilization 57.08% (limit 56%); compact form: 56.46%, placed at -184.2 ps | loop retime, `221f7f6` and `e5346d2` |
+| the same, with the loop retime of this commit's RTL, not yet routed | slack >= 0; +60 ps in each loop stage at placement, +40 ps at global route | loop stages at placement L1 +58.3 ps, L2 +53.9 ps (before any repair L1 +36.7, L2 -64.0); after the repairs (margin 40) of the clock tree +40.3 ps and of global route +40.0 ps, with no endpoint under 40 ps and no overflow | loop retime, RTL `404dcd2`, flow `b0161f8` |
 | hold at SS and FF, 8 ps uncertainty | slack >= 0 | pass: func +3.6 (SS), +11.8 (TT), +1.6 ps (FF); shift +23.2, +12.6, +1.6 ps | whole run, sign-off |
 | clocks: slew, skew at the ports, propagation | sign-off's clocks check | pass (clock slew 44.5 ps at TT, limit 60) | whole run, sign-off |
 | core_clk skew, insertion delay | 80 ps, 350 ps | 65.3 ps; 254.9 to 320.2 ps func, 272.3 to 337.5 ps shift | whole run, own clock report |
@@ -33,7 +35,7 @@ come from it.
 | slew, capacitance, port buffers | Liberty's and the SDC's limits | pass: slew 298.1 ps at most (limit 320), every port buffered | whole run, sign-off |
 | SLVT share of standard cells | at most 32% | 12.9% of 150,892 cells | whole run |
 | outline | rectangle, aspect at most 1.5 | 252.72 x 180.63 um core, 257.04 x 184.95 um die (47,539.5 um2, sign-off's goal passes), 1.40 | whole run |
-| start utilization | 56% at RTL freeze | 56.03% at `e627183`; 54.97% with the netlist of `d560136` on the same outline | full pass 3, full pass 5 |
+| start utilization | 56% at RTL freeze | 56.03% at `e627183`; 54.97% with the netlist of `d560136` and 50.84% with that of `404dcd2` on the same outline | full pass 3, full pass 5, loop retime |
 | signal layers | M1 to M7, M8 and M9 power | M2 to M7; 0 router markers; sign-off's routing check passes | whole run |
 | static IR drop per rail | at most 3% | VDD 13.5 mV (2.14%), VSS 18.1 mV (2.87%); worst at the east edge, beyond the last VSS bump column (drop map of full pass 5: `runs/2026-12-24-full-pass-5-vss-drop.png`) | whole run, sign-off |
 | power at SS | (no target) | 120.1 mW (estimate: the SRAMs' power comes from their abstract models) | whole run, sign-off |
@@ -43,27 +45,28 @@ come from it.
 What is closed: the function (the bench's twelve runs pass against the bit-exact model, including
 each reset alone, together and at its minimum length, across the crossings' handshakes and from a
 random start; the table of reset cases in the plan's Tests chapter lists one case covered only in
-part), the pixel rate, mutants (the one survivor is reasoned, not proved, to change no output) and
-coverage, and on the whole run's routed block sign-off's size, rtl, structure, equiv, crossings,
+part), the pixel rate, mutants (the one survivor of the current draw is rejected by the history-level
+proof, a unit test) and coverage, and on the whole run's routed block sign-off's size, rtl, structure, equiv, crossings,
 gatesim (24 of 24), placement, grid, macros, routing, power, ir, drc, lvs, corners, parasitics,
 clocks, constrained, exceptions, sdc, electrical (slew, capacitance, port buffers) and goals checks,
 hold in both modes at every corner, and the project's twelve own checks (scan, reset, lane window,
 clock report, SLVT share and outline, each beside the case that must make it fail).
 
-What is open, in `signoff/pending` with its figure and cause: setup. The miss is the loop core's
-rate-control arithmetic: 37 cells, 32 of them SLVT, and 1.22 ns of data path from `p_residual` to
-`ring_state` against the 1.25 ns period, in the netlist that the one RTL change since freeze (a
-failing reset test) resynthesized with a slower mapping (full pass 3 missed by 7.3 ps on the earlier
-netlist). Four attempts at it are recorded (the tree's arrival, the rebuilt flow, leaf moves, sizing
-on the routed database), none met it; the whole run's -48.8 ps is the best signed-off figure. A fifth,
-in the RTL, retimed the loop (`runs/2026-12-25-loop-stages.rst`): L2 decodes every QP that a group
-can lead to beside the size compares and only chooses among them, and work that L1 did not need moves
-to N or L2. That form (`221f7f6`) left no setup endpoint below zero at the clock tree and at global
-route (the whole run: -41.1 and -45.0 ps), short of the asked margin (L1 +5.1 ps and L2 -11.3 ps at
-placement, against +60 ps), but its netlist starts at 57.08% on the frozen outline, over the
-floorplan check's 56%, so CI fails on it. A compact form (`e5346d2`) fits at 56.46% and passes CI,
-but placed at -184.2 ps on the history-level path. The RTL at this commit is therefore the
-release's, and the retime waits in the history. The record check
+What is open, in `signoff/pending` with its figure and cause: setup. In the whole run the miss was
+the loop core's rate-control arithmetic: 37 cells, 32 of them SLVT, and 1.22 ns of data path from
+`p_residual` to `ring_state` against the 1.25 ns period. Four physical attempts at it are recorded
+(the tree's arrival, the rebuilt flow, leaf moves, sizing on the routed database), and none met it;
+the whole run's -48.8 ps is still the best signed-off figure. The fifth attempt is in the RTL
+(`runs/2026-12-25-loop-stages.rst`, `runs/2026-12-26-loop-retime.rst`). L2 decodes every QP that a
+group can lead to beside the size compares and only chooses among them, and work that L1 did not
+need moves to N or L2. The retime first started over the frozen outline's utilization (57.08%); the
+room came from the history levels, whose 96 copies of three bit-length counts had been a third of
+the block's standard-cell area and are now thermometers encoded once (proved equal to the release's
+by `tests/unit/loop/level_proof.sh`). The netlist now starts at 50.84%. With the flow repairing to
+60 ps at placement and 40 ps after the tree and at global route, the loop stages place at L1
++58.3 ps and L2 +53.9 ps, short of 60 ps by 1.7 and 6.1 ps, because the placement repair ends on
+the lane outputs, whose budgets only hold once the tree exists. After the tree and at global route the stage repairs closed at +40.3 and +40.0 ps with no overflow (a separate reading of the loop stages after the tree gives L2 only +17.1 ps, a difference not yet explained). Detailed routing, the
+ECOs and sign-off of this version are the next whole run. The record check
 compares later runs with the whole run's `runs/signoff.csv`; it had nothing to compare in the run
 that wrote it. The SRAM macros have abstract, typical-only models, so every figure that rests on them
 (their timing, their power in the drop analysis, their pins and blockages) is an estimate.
@@ -92,8 +95,11 @@ removed), so `signoff run signoff/dsc_encoder.toml --release` was not run. The o
 per-lane skew report from the final database (`build/handoff/`); they carry the setup miss inside the
 loop core, which no port budget touches.
 
-Since the release the flow has changed in two places, each checked on the whole run's own data and
-not in a whole run of its own. Detailed routing runs in a process of its own on jemalloc, and gave
+Since the release the RTL has changed in the loop core (the retime above, with every function check
+run again) and the flow in three places, none of them yet in a whole run of its own. The setup
+repairs aim at 60 ps at placement and 40 ps after the tree and at global route, where they aimed at
+0, and were run on the retimed RTL through global route. The other two were checked on the whole
+run's own data. Detailed routing runs in a process of its own on jemalloc, and gave
 the same markers and wire length through three iterations. The threshold-voltage ECO reads its
 parasitics for each corner and sets the tester budgets afresh, and on the whole run's routed database
 it made the same 53 swaps and wrote a byte-identical database (`runs/2026-12-25-shift-reference.rst`).
@@ -110,7 +116,7 @@ memory and swap, and `make` stops ahead of it with that message when less is fre
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: regenerates the cases and compares, model checks, unit benches, the bench and mutants under `signoff`, the flow through global placement with its checks, and early sign-off |
+| `make ci` | the test command: regenerates the cases and compares, model checks, unit benches and the history-level proof (also on a faulty copy), the reset simulation, the bench and mutants under `signoff`, the flow through global placement with its checks, and early sign-off |
 | `make bench` | `signoff run signoff/dsc_encoder.toml --only lock,design,bench` |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco-vt`, `make finish` | the flow to GDS, each stage redone only when its inputs change; `eco-vt` swaps threshold voltages on the routed database for slew, hold and setup |
 | `make` (`make handoff`) | the flow to GDS, then the hand-off views in `build/handoff/`: Liberty timing models at SS, TT and FF (written with the ports undriven), the abstract LEF, the resolved SDC of each mode, and the GDS, netlist and SPEF |
