@@ -91,7 +91,7 @@ placement repair, closing line                 -52.1 ps at ``lane_data[60]``, 68
                                                resized, 71 buffers
 clock tree repair (flow SDC, margin 40)        +7.5 ps at the start (74 endpoints under 40),
                                                +40.3 ps after, 6.1 min for the stage
-loop stages on ``4_cts.odb`` (func SDC,        L1 +36.7 ps (``p_rec``), L2 +17.1 ps (``ring_state``)
+loop stages on ``4_cts.odb`` (func SDC,        L1 +42.1 ps (``p_rec``), L2 +40.5 ps (``ring_state``)
 placement parasitics, propagated clocks)
 global route repair (margin 40)                -29.5 ps at the start (459 endpoints under 40),
                                                +40.0 ps after, no overflow, 1,051,922 um of wire,
@@ -102,9 +102,11 @@ hold after global route                        +10.0 ps at both corners (the mar
 The picture ``2026-12-26-loop-retime-units.png`` (``scripts/layout_picture.py --units`` on the
 global-routed database's DEF) shows the placed cells by unit.
 
-The stage repair reads 40.3 ps after the tree where ``scripts/loop_stages.tcl`` reads L2 +17.1 ps
-on the same database. Both use placement parasitics and the same derates; we did not find the cause
-of the 23 ps in the time of this run, so the routed figure is the one to trust. On the worst 20
+The script first read L2 at +17.1 ps on the same database, against the repair's +40.3 ps. It
+estimated the clock wires with the platform's default resistance, where the flow's tree stages use
+M5's (``set_wire_rc -clock -layer M5``), so it saw the launch leaf at 377 ps and 86 ps of skew
+against the path. With the flow's setting (in the script since this record) it reads the figures in
+the table. On the worst 20
 paths of each stage at the tree, five x1 cells still drive more than 10 fF (an OAI21x1 into 16.4 fF
 with a 179 ps slew at most); the AOI221x1 into 14.9 fF of the whole run is gone with its path, and
 the repairs did not split these loads.

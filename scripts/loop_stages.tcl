@@ -22,6 +22,8 @@ if {$spef ne ""} {
   read_spef $spef
 } else {
   source /opt/orfs/flow/platforms/asap7/setRC.tcl
+  # Clock wires as the flow estimates them from the tree on (M5), not at the platform's default
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 

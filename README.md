@@ -65,7 +65,7 @@ the block's standard-cell area and are now thermometers encoded once (proved equ
 by `tests/unit/loop/level_proof.sh`). The netlist now starts at 50.84%. With the flow repairing to
 60 ps at placement and 40 ps after the tree and at global route, the loop stages place at L1
 +58.3 ps and L2 +53.9 ps, short of 60 ps by 1.7 and 6.1 ps, because the placement repair ends on
-the lane outputs, whose budgets only hold once the tree exists. After the tree and at global route the stage repairs closed at +40.3 and +40.0 ps with no overflow (a separate reading of the loop stages after the tree gives L2 only +17.1 ps, a difference not yet explained). Detailed routing, the
+the lane outputs, whose budgets only hold once the tree exists. After the tree and at global route the stage repairs closed at +40.3 and +40.0 ps with no overflow (the loop stages read L1 +42.1 ps and L2 +40.5 ps after the tree). Detailed routing, the
 ECOs and sign-off of this version are the next whole run. The record check
 compares later runs with the whole run's `runs/signoff.csv`; it had nothing to compare in the run
 that wrote it. The SRAM macros have abstract, typical-only models, so every figure that rests on them
