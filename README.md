@@ -71,8 +71,8 @@ compares later runs with the whole run's `runs/signoff.csv`; it had nothing to c
 that wrote it. The SRAM macros have abstract, typical-only models, so every figure that rests on them
 (their timing, their power in the drop analysis, their pins and blockages) is an estimate.
 
-CI passed in 1,077 s (18 minutes) at the landing of `577153e`, against the aim of 20 and 46 to 54
-minutes before CI's global placement left out the timing-driven and routability-driven modes.
+CI passed in 1,234 s (21 minutes) on a clean clone of `8fac1de` with an empty home folder, against
+the aim of 20; it took 1,077 s at `577153e`, before the history-level proof joined it.
 The whole run took 4 h 43 min (07:58 to 12:41 UTC, the stop and restart included) on this
 machine's 15 cores at 12 threads (stage by stage in its record).
 Detailed routing stops after eight iterations; in the whole run it ended with no marker in 1 h 41 at
