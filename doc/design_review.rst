@@ -41,8 +41,9 @@ that covers it. Bench runs are named as in ``design.json``; ``flow`` runs are re
        routed block has L1 at -5.8 ps and L2 at -48.8 ps at SS. The retime is in the RTL since
        ``404dcd2`` with the new history levels; with the flow of ``b0161f8`` it places at L1
        +58.3 ps and L2 +53.9 ps and closes the tree's and global route's repairs at +40.3 and
-       +40.0 ps (loop retime record). Not routed or signed off yet, and 1.7 and 6.1 ps short of
-       60 ps at placement, so this stays open until the next whole run
+       +40.0 ps; routed with that flow, sign-off's slack check reads setup +19.6 ps (loop retime
+       record). It is 1.7 and 6.1 ps short of 60 ps at placement and has not had the whole run
+       with every check, so this stays open until then
    * - R3
      - The history update of group n (three dependent rounds of 32 compares) is needed by group
        n+1 after a reconstruction that already fills both cycles.

@@ -33,18 +33,17 @@ from the worst path of each version:
 Each version was placed as a whole block with the committed flow (repair margin 0 at the time) and
 measured with ``scripts/loop_stages.tcl`` at SS in func, ideal clocks, placement parasitics.
 
-==========================  ===========  =============  ============  ============  ============
-version                     start util.  L1 / L2 after  L1 / L2       CTS repair    GRT repair
-                                         GPL (ps)       placed (ps)   (ps)          (ps)
-==========================  ===========  =============  ============  ============  ============
-release (whole run)         54.97%       -56.6 / -259.0 -2.0 / -34.3  -41.1         -45.0
-retime ``221f7f6``          57.08%       +8.1 / -132.9  +5.1 / -11.3  +0.1          +0.0
-release, new levels         50.61%       -29.4 / -147.0 +2.1 / +5.7   not run       not run
-retime, new levels          50.98%       -10.5 / -113.3 +12.3 / -0.5  not run       not run
-and no decoded copies       50.91%       +27.4 / -10.6  +29.1 / -1.4  not run       not run
-and rate control, left      51.31%       +13.4 / -69.0  +15.0 / +13.7 not run       not run
-and one-hot ICH entry       50.84%       +36.7 / -64.0  +38.7 / +9.6  +1.3          +0.0
-==========================  ===========  =============  ============  ============  ============
+======================  ===========  ======================  ===================  ===============  ===============
+version                 start util.  L1 / L2 after GPL (ps)  L1 / L2 placed (ps)  CTS repair (ps)  GRT repair (ps)
+======================  ===========  ======================  ===================  ===============  ===============
+release (whole run)     54.97%       -56.6 / -259.0          -2.0 / -34.3         -41.1            -45.0
+retime ``221f7f6``      57.08%       +8.1 / -132.9           +5.1 / -11.3         +0.1             +0.0
+release, new levels     50.61%       -29.4 / -147.0          +2.1 / +5.7          not run          not run
+retime, new levels      50.98%       -10.5 / -113.3          +12.3 / -0.5         not run          not run
+and no decoded copies   50.91%       +27.4 / -10.6           +29.1 / -1.4         not run          not run
+and rate control, left  51.31%       +13.4 / -69.0           +15.0 / +13.7        not run          not run
+and one-hot ICH entry   50.84%       +36.7 / -64.0           +38.7 / +9.6         +1.3             +0.0
+======================  ===========  ======================  ===================  ===============  ===============
 
 "After GPL" is ``3_3_place_gp.odb`` before any timing repair; "placed" is ``3_place.odb``. The CTS and
 GRT columns are each stage's own repair at margin 0 (closing WNS, propagated clocks). On the last
@@ -111,6 +110,38 @@ paths of each stage at the tree, five x1 cells still drive more than 10 fF (an O
 with a 179 ps slew at most); the AOI221x1 into 14.9 fF of the whole run is gone with its path, and
 the repairs did not split these loads.
 
+Routed with the committed flow
+------------------------------
+
+The same build went on with ``make finish`` at 10 threads (detailed routing, the threshold-voltage
+ECO, the final step). This is not the whole run asked for: it started from the synthesized and
+floorplanned databases of the last version, not from a clean checkout, and of sign-off only the
+slack check was run.
+
+=====================================  ==========================================================
+stage                                  result
+=====================================  ==========================================================
+pre-route repair                       setup +46.7 ps on placement estimates (whole run -33.7),
+                                       hold +8.7 to +10.0 ps, 5 buffers for slew, 14 for hold
+detailed routing                       1 h 24 min, peak 39,712 MB; markers 45,115, 6,688, 4,983,
+                                       106, 3 and 0 after six iterations; 845,766 um of wire
+threshold-voltage ECO, extracted       func setup +21.3 ps and hold +2.5 ps; shift hold -4.4 ps
+wires (the flow's reading)             (the whole run: -48.8 and -0.5 ps, shift -22.5); 23 swaps,
+                                       three pins 0.9 to 1.3 ps over the flow's 300 ps slew limit
+sign-off's slack check alone           setup +19.6 ps in both modes at every corner; hold fails
+(``signoff run --only slack``,         only in shift at FF: -4.4 ps at 32 of 26,847 endpoints
+6.8 min)                               (-52.7 ps in all), worst ``u_param_regs.staged[228]`` to
+                                       ``params[228]``
+=====================================  ==========================================================
+
+The slack check's lines (``signoff run signoff/dsc_encoder.toml --only slack``, on this build's
+``6_final.odb``)::
+
+    OPEN  slack        35 of 36 items passed, 405 s
+            fail hold/shift/FF: -0.004445 ns (at least 0), u_param_regs.staged[228]$_SDFFE_PP0P_/QN to
+            u_param_regs.params[228]$_DFF_P_/D; 32 of 26847 endpoints miss, by 0.05271 ns in all
+    figures: period_ns=1.25 setup_slack_ns=0.019627 hold_slack_ns=-0.004445
+
 Function checks
 ---------------
 
@@ -130,6 +161,9 @@ simulation.
 Not done
 --------
 
-Detailed routing, the final ECOs and sign-off of any of these versions; the whole ``make signoff``
-from a clean checkout and release 1.1. The loop-stage split at global route (the script cannot
+The whole ``make signoff`` from a clean checkout with every sign-off check, and release 1.1. The
+shift hold at FF that both the flow and sign-off read at -4.4 ps on the routed block is not mended:
+the pre-route repair left it at +8.7 ps with its 10 ps margin, routing took 13 ps of it, and the
+flow's routed-database ECO swaps threshold voltages only. In the whole run the same check passed at
++1.6 ps. The loop-stage split at global route (the script cannot
 estimate wires from the stored guides), so only each stage's closing WNS is given there.

@@ -261,3 +261,14 @@ file.
      - not run
      - 14,883 (synthesis, cells only; start utilization 50.84%)
      - 2026-12-26-loop-retime.rst
+   * - 2026-12-26
+     - loop retime, routed with the margins
+     - 404dcd2 (RTL), b0161f8 (flow)
+     - final step; sign-off's slack check only
+     - +19.6 (sign-off, every mode and corner)
+     - 0.0 (sign-off, setup)
+     - -4.4 (sign-off, shift at FF, 32 endpoints)
+     - 0
+     - 0 router markers; other checks not run
+     - 14,883 (synthesis, cells only)
+     - 2026-12-26-loop-retime.rst

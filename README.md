@@ -10,8 +10,10 @@ macros and is signed off in two modes, `func` and `shift`, at SS and FF.
 
 The block is **not signed off**: in the last whole run setup missed by 48.8 ps in the loop core, and
 every other check of `signoff` and every own check passed. The RTL has since been retimed in the loop
-core and the flow repairs to setup margins; that version meets setup with 40 ps to spare at global
-route (`runs/2026-12-26-loop-retime.rst`) but has not been routed or signed off. The figures in the table come from the whole run
+core and the flow repairs to setup margins. Routed with the committed flow from that version's
+synthesized netlist, it meets setup by sign-off's slack check (+19.6 ps in both modes at every
+corner), and misses hold in shift at FF by 4.4 ps (`runs/2026-12-26-loop-retime.rst`); it has not yet
+had the whole run from a clean checkout or the rest of sign-off. The figures in the table come from the whole run
 (`runs/2026-12-25-whole-run.rst`): `make signoff SIGNOFF_FLAGS=--record NUM_CORES=12` from a clean
 checkout with an empty `build/`, RTL of `d560136`, flow of `5a84b01`, every stage from synthesis to
 the last own check. The run started at `577153e` and stopped once, in the threshold-voltage ECO, on an
@@ -25,7 +27,8 @@ come from it.
 |---|---|---|---|
 | pixel rate, workload frame | 2,400 Mpixel/s | 2,400 (sign-off's goal passes) | whole run, `5a84b01` |
 | core_clk setup, 1.25 ns, 30 ps uncertainty, 5% OCV | slack >= 0 | **-48.8 ps** at 202 of 27,177 endpoints (func, SS; TNS -3.71 ns), all in the loop core; TT +21.5 ps, FF +19.6 ps | whole run, sign-off |
-| the same, with the loop retime of this commit's RTL, not yet routed | slack >= 0; +60 ps in each loop stage at placement, +40 ps at global route | loop stages at placement L1 +58.3 ps, L2 +53.9 ps (before any repair L1 +36.7, L2 -64.0); after the repairs (margin 40) of the clock tree +40.3 ps and of global route +40.0 ps, with no endpoint under 40 ps and no overflow | loop retime, RTL `404dcd2`, flow `b0161f8` |
+| the same, with the loop retime, routed (not a whole run) | slack >= 0 | sign-off's slack check alone: setup **+19.6 ps** in both modes at every corner; hold -4.4 ps in shift at FF (32 endpoints, `u_param_regs`), passing elsewhere | loop retime, RTL `404dcd2`, flow `b0161f8` |
+| the same, loop stages of that run | +60 ps in each loop stage at placement, +40 ps at global route | loop stages at placement L1 +58.3 ps, L2 +53.9 ps (before any repair L1 +36.7, L2 -64.0); after the repairs (margin 40) of the clock tree +40.3 ps and of global route +40.0 ps, with no endpoint under 40 ps and no overflow | loop retime, RTL `404dcd2`, flow `b0161f8` |
 | hold at SS and FF, 8 ps uncertainty | slack >= 0 | pass: func +3.6 (SS), +11.8 (TT), +1.6 ps (FF); shift +23.2, +12.6, +1.6 ps | whole run, sign-off |
 | clocks: slew, skew at the ports, propagation | sign-off's clocks check | pass (clock slew 44.5 ps at TT, limit 60) | whole run, sign-off |
 | core_clk skew, insertion delay | 80 ps, 350 ps | 65.3 ps; 254.9 to 320.2 ps func, 272.3 to 337.5 ps shift | whole run, own clock report |
@@ -65,8 +68,11 @@ the block's standard-cell area and are now thermometers encoded once (proved equ
 by `tests/unit/loop/level_proof.sh`). The netlist now starts at 50.84%. With the flow repairing to
 60 ps at placement and 40 ps after the tree and at global route, the loop stages place at L1
 +58.3 ps and L2 +53.9 ps, short of 60 ps by 1.7 and 6.1 ps, because the placement repair ends on
-the lane outputs, whose budgets only hold once the tree exists. After the tree and at global route the stage repairs closed at +40.3 and +40.0 ps with no overflow (the loop stages read L1 +42.1 ps and L2 +40.5 ps after the tree). Detailed routing, the
-ECOs and sign-off of this version are the next whole run. The record check
+the lane outputs, whose budgets only hold once the tree exists. After the tree and at global route the stage repairs closed at +40.3 and +40.0 ps with no overflow (the loop stages read L1 +42.1 ps and L2 +40.5 ps after the tree). The same build was
+routed (0 markers, 1 h 24 min, peak 39.7 GB at 10 threads), and sign-off's slack check alone then
+read setup at +19.6 ps and one new miss, hold in shift at FF at -4.4 ps on 32 parameter-register
+endpoints, which the flow's routed-database ECO does not mend (it passed at +1.6 ps in the whole
+run). The whole run of this version, with every check, is next. The record check
 compares later runs with the whole run's `runs/signoff.csv`; it had nothing to compare in the run
 that wrote it. The SRAM macros have abstract, typical-only models, so every figure that rests on them
 (their timing, their power in the drop analysis, their pins and blockages) is an estimate.
