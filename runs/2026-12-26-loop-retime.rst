@@ -165,5 +165,8 @@ The whole ``make signoff`` from a clean checkout with every sign-off check, and 
 shift hold at FF that both the flow and sign-off read at -4.4 ps on the routed block is not mended:
 the pre-route repair left it at +8.7 ps with its 10 ps margin, routing took 13 ps of it, and the
 flow's routed-database ECO swaps threshold voltages only. In the whole run the same check passed at
-+1.6 ps. The loop-stage split at global route (the script cannot
++1.6 ps. The worst path crosses from the register ring's tree to the core's under scan_clk: at FF the
+launching ``staged`` flop is clocked at 168 ps through the ring's spine and gate, the capturing
+``params`` flop at 227 ps through the core tree, against 67 ps of data path that already holds two
+hold buffers. Balancing the ring's spine against the core tree in shift is the place to look. The loop-stage split at global route (the script cannot
 estimate wires from the stored guides), so only each stage's closing WNS is given there.
