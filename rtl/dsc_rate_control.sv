@@ -49,7 +49,6 @@ module dsc_rate_control
   logic signed [19:0]       p_offset_q;
   logic signed [19:0]       ich_offset_q;
   logic [17:0]              fullness_max_q;
-  logic [11:0]              fullness_high_q;
   logic [11:0]              fullness_high_less_q;
   logic [7:0]               band_max_q;
   logic [RC_THRESHOLDS-1:0] thresh_zero_q;
@@ -70,7 +69,6 @@ module dsc_rate_control
     p_offset_q <= 20'sd64 - $signed(20'(target));
     ich_offset_q <= 20'sd272 - $signed(20'(target));
     fullness_max_q <= {rc_model_size, 4'd0};
-    fullness_high_q <= rc_model_size[13:2];
     fullness_high_less_q <= rc_model_size[13:2] - 12'd1;
     band_max_q <= 8'(rc_model_size >> 6);
     for (int t = 0; t < RC_THRESHOLDS; t++) begin
@@ -180,7 +178,7 @@ module dsc_rate_control
   // Below a model size of 4 the difference wraps and the P fullness is not clamped at its maximum. The
   // fullness then differs from the model's, but a model size below 64 clamps every band to 0, so
   // neither QP nor the stream depends on it.
-  assign p_positive_high = (p_base[5:0] > fullness_max_q[5:0]) ? fullness_high_less_q : fullness_high_q;
+  assign p_positive_high = (p_base[5:0] > fullness_max_q[5:0]) ? fullness_high_less_q : fullness_max_q[17:6];
   assign p_region_bound = 5'd16 - 5'(p_base[9:6]);
   assign p_up_bound = 10'((up_limit_q + $signed(11'(pred_sum)) - 11'sd4) >>> 2) + 10'sd1;
   assign p_down_bound = 10'((down_limit_q + $signed(11'(pred_sum)) - 11'sd1) >>> 2);
