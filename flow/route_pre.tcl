@@ -56,7 +56,16 @@ global_route -start_incremental
 repair_design -slew_margin 10 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 timing_mode shift
+# The parameter registers take their staged values from the register ring's tree, which under scan_clk
+# arrives about 60 ps ahead of the core's. The routed run of 404dcd2 read these paths at -4.4 ps of hold in
+# shift at FF after extraction (worst u_param_regs.staged[228] to params[228], 32 endpoints), where this
+# stage's estimate had them at +10 ps or more: the estimate reads the two trees 14.4 ps closer than
+# extraction does. So the repair asks these registers for 15 ps more hold, as a clock uncertainty on their
+# clock pins that holds for this repair only.
+set param_clock_pins [get_pins u_param_regs.params*/CLK]
+set_clock_uncertainty -hold [expr {8 + 15}] $param_clock_pins
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+unset_clock_uncertainty -hold $param_clock_pins
 timing_mode func
 detailed_placement
 check_placement -verbose
