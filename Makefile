@@ -42,11 +42,13 @@ ROUTE_END_ITERATION ?= 8
 ROUTE_INPUTS = $(FLOW_KEYS)/grt.key flow/backend.mk flow/route_pre.tcl flow/lane_trim.tcl flow/timing_mode.tcl \
 	flow/route_prepare.tcl flow/route_detail.tcl end_iteration=$(ROUTE_END_ITERATION)
 # The threshold-voltage ECO starts from detailed routing's own database (5_route_drt.odb) and writes
-# 5_route.odb, which the final step reads
+# 5_route_vt.odb; the ECO of the last misses reads it and writes 5_route.odb, which the final step reads
 ECO_VT_INPUTS = $(FLOW_KEYS)/route.key flow/backend.mk flow/eco_vt.tcl flow/timing_mode.tcl
-FINISH_INPUTS = $(FLOW_KEYS)/eco_vt.key flow/backend.mk flow/final_pre.tcl
+ECO_FIX_INPUTS = $(FLOW_KEYS)/eco_vt.key flow/backend.mk flow/eco_fix.tcl flow/timing_mode.tcl flow/global_connect.tcl \
+	end_iteration=$(ECO_END_ITERATION)
+FINISH_INPUTS = $(FLOW_KEYS)/eco_fix.key flow/backend.mk flow/final_pre.tcl
 
-.PHONY: synth floorplan place cts grt route eco-vt finish ci-flow flow-case-pin-side flow-clean FORCE
+.PHONY: synth floorplan place cts grt route eco-vt eco-fix finish ci-flow flow-case-pin-side flow-clean FORCE
 
 synth: $(FLOW_BUILD)/synth.done
 floorplan: $(FLOW_BUILD)/floorplan.done
@@ -55,6 +57,7 @@ cts: $(FLOW_BUILD)/cts.done
 grt: $(FLOW_BUILD)/grt.done
 route: $(FLOW_BUILD)/route.done
 eco-vt: $(FLOW_BUILD)/eco_vt.done
+eco-fix: $(FLOW_BUILD)/eco_fix.done
 finish: $(FLOW_BUILD)/finish.done
 
 # Each stage runs again only when the content of its inputs changes
@@ -79,7 +82,10 @@ $(FLOW_KEYS)/route.key: $(FLOW_BUILD)/grt.done FORCE
 $(FLOW_KEYS)/eco_vt.key: $(FLOW_BUILD)/route.done FORCE
 	@$(PYTHON) flow/stage_key.py $@ $(ECO_VT_INPUTS)
 
-$(FLOW_KEYS)/finish.key: $(FLOW_BUILD)/eco_vt.done FORCE
+$(FLOW_KEYS)/eco_fix.key: $(FLOW_BUILD)/eco_vt.done FORCE
+	@$(PYTHON) flow/stage_key.py $@ $(ECO_FIX_INPUTS)
+
+$(FLOW_KEYS)/finish.key: $(FLOW_BUILD)/eco_fix.done FORCE
 	@$(PYTHON) flow/stage_key.py $@ $(FINISH_INPUTS)
 
 $(FLOW_BUILD)/synth.done: $(FLOW_KEYS)/synth.key
@@ -144,6 +150,20 @@ $(FLOW_BUILD)/route.done: $(FLOW_KEYS)/route.key
 $(FLOW_BUILD)/eco_vt.done: $(FLOW_KEYS)/eco_vt.key
 	. $(FLOW_BUILD)/core_size.env && $(ORFS) FLOW_DIE_AREA="$$FLOW_DIE_AREA" \
 		FLOW_CORE_AREA="$$FLOW_CORE_AREA" run RUN_SCRIPT=flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco_vt
+	touch $@
+
+# ECO of the last slew, clock-slew and hold misses on the routed database (flow/eco_fix.tcl): buffers
+# split the nets over the slew limit, registers on trunk nets over the clock-slew limit move to a leaf,
+# delay buffers mend hold under 3 ps, and the nets of the changed cells are routed again. Its router
+# loads the whole block, so it runs on jemalloc like detailed routing.
+ECO_END_ITERATION ?= 8
+$(FLOW_BUILD)/eco_fix.done: $(FLOW_KEYS)/eco_fix.key
+	@test -f $(ROUTE_MALLOC) || { echo "The ECO's router needs jemalloc at $(ROUTE_MALLOC) (Debian package libjemalloc2)"; exit 1; }
+	rm -f $(FLOW_RESULTS)/5_route.odb
+	. $(FLOW_BUILD)/core_size.env && LD_PRELOAD=$(ROUTE_MALLOC) $(ORFS) FLOW_DIE_AREA="$$FLOW_DIE_AREA" \
+		FLOW_CORE_AREA="$$FLOW_CORE_AREA" ECO_END_ITERATION=$(ECO_END_ITERATION) \
+		run RUN_SCRIPT=flow/eco_fix.tcl RUN_LOG_NAME_STEM=5_5_eco_fix
+	test -f $(FLOW_RESULTS)/5_route.odb
 	touch $@
 
 # Metal fill, the final database, DEF, netlist and SPEF, then the GDS

@@ -5,7 +5,8 @@
 #   slew: the driver of a net with a pin over the slew limit takes the fastest threshold voltage;
 #   hold: on a path short of hold, a cell with setup slack to spare takes a slower one;
 #   setup: on a path short of setup, a cell with hold slack to spare takes a faster one.
-# Reads 5_route_drt.odb (detailed routing's own) and writes 5_route.odb, which the final step reads.
+# Reads 5_route_drt.odb (detailed routing's own) and writes 5_route_vt.odb, which the ECO of the last
+# misses reads (flow/eco_fix.tcl).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -259,7 +260,7 @@ report_check_types -max_slew -violators
 
 # Extraction wrote its own data into this session's database, and a database written from it lost 14
 # short M2 shapes over flop pins on the way to the GDS (sign-off's LVS check, gds/wires). So the swaps
-# are made again on a fresh copy of detailed routing's database, which is what the final step reads.
+# are made again on a fresh copy of detailed routing's database, which is what the next stage reads.
 set fresh [odb::dbDatabase_create]
 odb::read_db $fresh $::env(RESULTS_DIR)/5_route_drt.odb
 set fresh_block [[$fresh getChip] getBlock]
@@ -272,5 +273,5 @@ foreach swap $::swaps {
   }
   $inst swapMaster $master
 }
-odb::write_db $fresh $::env(RESULTS_DIR)/5_route.odb
-puts "ECO: [llength $::swaps] swaps made on a fresh copy of 5_route_drt.odb, written as 5_route.odb"
+odb::write_db $fresh $::env(RESULTS_DIR)/5_route_vt.odb
+puts "ECO: [llength $::swaps] swaps made on a fresh copy of 5_route_drt.odb, written as 5_route_vt.odb"

@@ -1,0 +1,260 @@
+# ECO of the last slew, clock-slew and hold misses on the routed database, after the threshold-voltage ECO
+# (flow/eco_vt.tcl), whose swaps can change neither a net's wires nor its loads.
+#   slew: a net with a pin over 300 ps at any corner gets a buffer of its driver's kind (BUFx10 in SLVT
+#         where the driver is no buffer) for the half of its loads farthest from the driver, placed at
+#         their centre;
+#   clock slew: a register over the limit on a trunk net moves to the nearest leaf buffer of that net;
+#   hold: repair_timing inserts delay buffers on the endpoints under 3 ps, in func and in shift.
+# The new cells are legalized with every other cell locked, and the nets of every changed cell lose their
+# wires and are routed again. Sign-off times the result.
+# Reads 5_route_vt.odb (the threshold-voltage ECO's result) and writes 5_route.odb, which the final
+# step reads.
+#
+# The whole run of 25ccd62 (flow 9c0bec8) left these three kinds of misses, and nothing else, in
+# sign-off: 22 pins over the 320 ps slew limit at FF on two nets, one a BUFx10 with 123 loads
+# (net15644: 16 fF of wire, 107 ps of wire delay to the farthest loads at 326 ps), one a wire repeater
+# with 13 loads; one register's clock pin at 63.6 ps against the 60 ps clock-slew limit at TT; and hold
+# in shift at FF at -0.7 ps at one synchronizer's first stage.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# Detailed routing's SDC without the shift budgets, as in flow/eco_vt.tcl
+set sdc_in [open $::env(RESULTS_DIR)/5_route_drt.sdc]
+set sdc_out [open $::env(RESULTS_DIR)/5_route_eco_fix.sdc w]
+while {[gets $sdc_in line] >= 0} {
+  if {![string match {*-clock \[get_clocks {scan_clk}\]*-reference_pin*} $line]} {
+    puts $sdc_out $line
+  }
+}
+close $sdc_in
+close $sdc_out
+load_design 5_route_vt.odb 5_route_eco_fix.sdc
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+source [file join [file dirname [info script]] timing_mode.tcl]
+set ::shift_input_hold_extra 0
+
+# The threshold-voltage ECO's extraction, which its swaps leave valid, read for each corner. Nothing is
+# extracted in this session: a database written after extraction lost short M2 shapes over flop pins
+# on the way to the GDS (flow/eco_vt.tcl).
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_route_eco_vt.spef
+}
+
+# Each cell's master, place and nets, to find what the ECO changed
+proc eco_signature {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr {$net eq "NULL" ? "-" : [$net getName]}]
+  }
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+}
+
+timing_mode func
+timing_report "ECO fix before, func"
+shift_port_budgets
+timing_report "ECO fix before, shift"
+timing_mode func
+
+remove_fillers
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [eco_signature $inst]
+}
+# Global routing follows the edits from here on
+global_route -start_incremental
+
+# Slew: the nets with a pin over 300 ps, 20 ps under sign-off's limit as in flow/eco_vt.tcl
+set_max_transition 300 [current_design]
+set slew_file $::env(REPORTS_DIR)/5_route_eco_fix_slew.rpt
+sta::redirect_file_begin $slew_file
+report_check_types -max_slew -violators
+sta::redirect_file_end
+set slew_nets {}
+set report [open $slew_file]
+while {[gets $report line] >= 0} {
+  if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL" || $iterm eq ""} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    dict set slew_nets [$net getName] $net
+  }
+}
+close $report
+
+set count 0
+dict for {name net} $slew_nets {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] < 2} {
+    puts "ECO fix: net $name has no driver cell or a single load, left as it is"
+    continue
+  }
+  set master [[$driver getInst] getMaster]
+  set cell [expr {[string match BUF* [$master getName]] ? [$master getName] : "BUFx10_ASAP7_75t_SL"}]
+  lassign [$driver getAvgXY] found dx dy
+  set ranked {}
+  foreach load $loads {
+    lassign [$load getAvgXY] found lx ly
+    lappend ranked [list [expr {abs($lx - $dx) + abs($ly - $dy)}] $load $lx $ly]
+  }
+  set ranked [lsort -real -decreasing -index 0 $ranked]
+  set far [lrange $ranked 0 [expr {([llength $ranked] + 1) / 2 - 1}]]
+  set pins {}
+  set sx 0.0
+  set sy 0.0
+  foreach entry $far {
+    lassign $entry distance load lx ly
+    lappend pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+    set sx [expr {$sx + $lx}]
+    set sy [expr {$sy + $ly}]
+  }
+  set cx [expr {$sx / [llength $far] / $dbu}]
+  set cy [expr {$sy / [llength $far] / $dbu}]
+  # insert_buffer makes the names unique with a number of its own
+  set buffer [get_full_name [insert_buffer -buffer_cell $cell -net [get_nets $name] -load_pins $pins \
+    -location [list $cx $cy] -buffer_name eco_slew_$count -net_name eco_slew_net_$count]]
+  puts [format "ECO fix: net %s (%d loads, driver %s) gives its %d farthest loads to %s (%s) at %.2f %.2f um" \
+    $name [llength $loads] [[$driver getInst] getName] [llength $far] $buffer $cell $cx $cy]
+  incr count
+}
+puts "ECO fix: $count slew buffers"
+
+# Clock slew: a register whose clock pin reads over 60 ps at the slow corner (sign-off's limit, which it
+# applies at TT) on a net that also drives clock buffers moves to the nearest of those buffers' own
+# nets. The whole run's one clock-slew miss was such a register, hung by the tree builder on a trunk
+# net of 19 pins and 60 um (66.7 ps at SS, 63.6 ps at TT), 3 um from a leaf buffer of the same net.
+set moved 0
+set trunk_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set buffers {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend buffers $inst
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend registers $iterm
+    }
+  }
+  if {![llength $buffers] || ![llength $registers]} continue
+  foreach iterm $registers {
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/CLK"]
+    if {![llength $pin]} continue
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= 60.0} continue
+    lassign [$iterm getAvgXY] found rx ry
+    set nearest ""
+    set best 0
+    foreach buffer $buffers {
+      set output [$buffer findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+      lassign [$output getAvgXY] found bx by
+      set distance [expr {abs($bx - $rx) + abs($by - $ry)}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest $buffer
+        set best $distance
+      }
+    }
+    if {$nearest eq ""} continue
+    set leaf [[$nearest findITerm Y] getNet]
+    $iterm disconnect
+    $iterm connect $leaf
+    dict set trunk_nets [$net getName] $net
+    puts [format "ECO fix: %s (clock slew %.1f ps on %s) moves to %s, %.1f um away" \
+      [[$iterm getInst] getName] $slew [$net getName] [$leaf getName] [expr {$best / double($dbu)}]]
+    incr moved
+  }
+}
+puts "ECO fix: $moved registers moved off trunk nets"
+
+# Hold, under 3 ps in func and in shift, on the extracted wires of the unchanged nets
+timing_mode func
+repair_timing -hold -hold_margin 3 -verbose
+timing_mode shift
+repair_timing -hold -hold_margin 3 -verbose
+timing_mode func
+
+# Only new and resized cells move in legalization: the rest are locked around it
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [dict get $before $name] eq [eco_signature $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Every net of a cell that is new, resized, moved or reconnected loses its wires and is routed again
+set changed_nets {}
+set changed_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [eco_signature $inst]} {
+    continue
+  }
+  incr changed_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+# A trunk net that lost a register keeps no other changed cell, and its wire to the register's pin goes
+dict for {name net} $trunk_nets {
+  dict set changed_nets $name $net
+}
+puts "ECO fix: $changed_cells cells changed, [dict size $changed_nets] nets to route again"
+
+dict for {name net} $changed_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL" && $wire ne ""} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+
+# The router can stop with DRT-1231 on a pin of a net that the ECO did not touch, whose access a moved
+# neighbour took. That net loses its wires too, and the router runs again, up to three times.
+set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_fix_drc.rpt \
+      -droute_end_iter $::env(ECO_END_ITERATION) -verbose 1} message]} {
+    break
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} [exec cat $log]]
+  if {$attempt >= 3 || ![llength $pins]} {
+    error "ECO fix: detailed routing stopped ($message) on attempt $attempt"
+  }
+  foreach {match pin} $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+      puts "ECO fix: $pin has no access point; its net [[$iterm getNet] getName] is routed again"
+      odb::dbWire_destroy [[$iterm getNet] getWire]
+    }
+  }
+}
+
+filler_placement $::env(FILL_CELLS)
+source [file join [file dirname [info script]] global_connect.tcl]
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
