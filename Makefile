@@ -155,10 +155,16 @@ $(FLOW_BUILD)/eco_vt.done: $(FLOW_KEYS)/eco_vt.key
 # ECO of the last slew, clock-slew and hold misses on the routed database (flow/eco_fix.tcl): buffers
 # split the nets over the slew limit, registers on trunk nets over the clock-slew limit move to a leaf,
 # delay buffers mend hold under 3 ps, and the nets of the changed cells are routed again. Its router
-# loads the whole block, so it runs on jemalloc like detailed routing.
+# loads the whole block and works over every region in its first iteration (43.2 GB at the peak on the
+# whole run of 9c0bec8), so it runs on jemalloc and asks for the memory that detailed routing does.
 ECO_END_ITERATION ?= 8
 $(FLOW_BUILD)/eco_fix.done: $(FLOW_KEYS)/eco_fix.key
 	@test -f $(ROUTE_MALLOC) || { echo "The ECO's router needs jemalloc at $(ROUTE_MALLOC) (Debian package libjemalloc2)"; exit 1; }
+	@available=$$(awk '/^(MemAvailable|SwapFree):/ {kb += $$2} END {print int(kb / 1048576)}' /proc/meminfo); \
+		if [ $$available -lt $(ROUTE_MEMORY_GIB) ]; then \
+			echo "The ECO's detailed routing needs $(ROUTE_MEMORY_GIB) GiB of free memory and swap; $$available GiB are free"; \
+			exit 1; \
+		fi
 	rm -f $(FLOW_RESULTS)/5_route.odb
 	. $(FLOW_BUILD)/core_size.env && LD_PRELOAD=$(ROUTE_MALLOC) $(ORFS) FLOW_DIE_AREA="$$FLOW_DIE_AREA" \
 		FLOW_CORE_AREA="$$FLOW_CORE_AREA" ECO_END_ITERATION=$(ECO_END_ITERATION) \
