@@ -42,8 +42,12 @@ that covers it. Bench runs are named as in ``design.json``; ``flow`` runs are re
        ``404dcd2`` with the new history levels; with the flow of ``b0161f8`` it places at L1
        +58.3 ps and L2 +53.9 ps and closes the tree's and global route's repairs at +40.3 and
        +40.0 ps; routed with that flow, sign-off's slack check reads setup +19.6 ps (loop retime
-       record). It is 1.7 and 6.1 ps short of 60 ps at placement and has not had the whole run
-       with every check, so this stays open until then
+       record). The whole run of ``9c0bec8`` (RTL ``25ccd62``, record of the whole run of the loop
+       retime) covers it now: sign-off reads setup +12.4 ps at SS in func, +21.5 at TT and +19.7 at
+       FF, and the loop core no longer holds the block's worst path; the loop stages read L1
+       +53.4 ps and L2 +57.7 ps at placement (6.6 and 2.3 ps short of the 60 ps aim, since the
+       placement repair stops on the lane outputs) and +40.0 ps at global route. That run failed
+       sign-off on three misses outside the loop core (that record)
    * - R3
      - The history update of group n (three dependent rounds of 32 compares) is needed by group
        n+1 after a reconstruction that already fills both cycles.

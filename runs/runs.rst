@@ -272,3 +272,15 @@ file.
      - 0 router markers; other checks not run
      - 14,883 (synthesis, cells only)
      - 2026-12-26-loop-retime.rst
+   * - 2026-12-26
+     - whole run of the loop retime (``make signoff`` from a clean checkout)
+     - 25ccd62 (RTL), 9c0bec8 (flow)
+     - sign-off (FAIL: 21 pins over the slew limit at FF, one clock pin over the clock-slew limit at
+       TT, hold below) and own checks (12 of 12 pass)
+     - +12.4 (sign-off; TT +21.5, FF +19.7)
+     - 0.0 (sign-off, setup)
+     - -0.7 (sign-off, shift at FF, 1 endpoint); func +1.7
+     - 0
+     - pass (0 router markers)
+     - 16,597.6 (sign-off)
+     - 2026-12-26-whole-run.rst
