@@ -224,6 +224,17 @@ dict for {name net} $trunk_nets {
 }
 puts "ECO fix: $changed_cells cells changed, [dict size $changed_nets] nets to route again"
 
+# With nothing changed the router is not started: on this block its first iterations work over every
+# region whatever is left to route (18 minutes each on the whole run of 9c0bec8)
+if {$changed_cells == 0 && ![dict size $changed_nets]} {
+  global_route -end_incremental
+  filler_placement $::env(FILL_CELLS)
+  source [file join [file dirname [info script]] global_connect.tcl]
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  puts "ECO fix: nothing to mend, the database goes on as it was"
+  exit
+}
+
 dict for {name net} $changed_nets {
   set wire [$net getWire]
   if {$wire ne "NULL" && $wire ne ""} {
