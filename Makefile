@@ -32,7 +32,7 @@ SYNTH_INPUTS = $(RTL_FILES) flow/config.mk $(wildcard constraints/*.sdc) "dont_u
 FLOORPLAN_INPUTS = $(FLOW_KEYS)/netlist.key flow/config.mk flow/floorplan.mk flow/core_size.py flow/keep_cells.tcl \
 	flow/scan_replace.tcl flow/pins.tcl flow/macro_place.tcl flow/pdn.tcl skip="$(SCAN_SKIP_INSTANCES)"
 PLACE_INPUTS = $(FLOW_KEYS)/floorplan.key flow/config.mk flow/scan_stitch.tcl flow/global_connect.tcl \
-	flow/place_repair.tcl
+	flow/place_fanout.tcl flow/place_repair.tcl
 CTS_INPUTS = $(FLOW_KEYS)/place.key flow/config.mk flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl \
 	flow/timing_mode.tcl $(wildcard constraints/*.sdc)
 GRT_INPUTS = $(FLOW_KEYS)/cts.key flow/backend.mk

@@ -170,6 +170,57 @@ if {[llength $leaf_distances]} {
     [lindex $leaf_distances [expr {[llength $leaf_distances] * 95 / 100}]] [lindex $leaf_distances end] $leaf_moves]
 }
 
+# Registers on trunk nets. The tree builder can leave a register on a net that drives the tree's own
+# buffers; there it takes the trunk's slew and arrives a buffer earlier than its peers. The whole run of
+# 9c0bec8 left g_slice[0].u_rate_buffer.first_pending on a lane-clock trunk net of 16 leaf buffers over
+# 60 um, and sign-off read its clock pin at 63.6 ps against the 60 ps limit at TT. Each such register
+# moves to the nearest of those buffers' own nets.
+set trunk_moves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set children {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match clkbuf_* [$inst getName]]} {
+      set output [$inst findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend children $output
+      }
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![[$inst getMaster] isBlock]
+        && ![string match ICG* [[$inst getMaster] getName]]} {
+      # clock gates stay: a gate on a trunk heads a gated branch of its own
+      lappend registers $iterm
+    }
+  }
+  if {![llength $children] || ![llength $registers]} {
+    continue
+  }
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    foreach output $children {
+      lassign [[$output getInst] getLocation] bx by
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $output
+        set best_distance $distance
+      }
+    }
+    $iterm disconnect
+    $iterm connect [$best getNet]
+    incr trunk_moves
+    puts [format "Clock tree: %s moves from the trunk net %s to %s (%.1f um)" [[$iterm getInst] getName] \
+      [$net getName] [[$best getNet] getName] [expr {$best_distance / double($dbu)}]]
+  }
+}
+puts "Clock tree: $trunk_moves registers moved off trunk nets"
+
 # A clock driver of its own for each macro clock pin: a BUFx16f in SLVT on the input net of the leaf that
 # most of the pin's channel registers hang on, placed at the pin. The buffer stands level with the leaf's
 # own buffer, and the pin's 25 fF stays off the registers' leaf. Only registers of the pin's own clock count.

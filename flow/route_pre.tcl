@@ -61,11 +61,15 @@ timing_mode shift
 # shift at FF after extraction (worst u_param_regs.staged[228] to params[228], 32 endpoints), where this
 # stage's estimate had them at +10 ps or more: the estimate reads the two trees 14.4 ps closer than
 # extraction does. So the repair asks these registers for 15 ps more hold, as a clock uncertainty on their
-# clock pins that holds for this repair only.
-set param_clock_pins [get_pins u_param_regs.params*/CLK]
-set_clock_uncertainty -hold [expr {8 + 15}] $param_clock_pins
+# clock pins that holds for this repair only. The synchronizers' first stages capture across trees in
+# the same way: the whole run of 9c0bec8, which had the rule for the parameter registers alone, missed
+# hold by 0.7 ps from g_slice[0].u_rate_buffer.lane_flush_ack (lane tree) to
+# u_lane_control_sync.stage0_q[1] (core tree), where this stage's estimate read +10.7 ps; their 53 clock
+# pins take the same rule.
+set crossing_clock_pins [get_pins {u_param_regs.params*/CLK *stage0_q*/CLK}]
+set_clock_uncertainty -hold [expr {8 + 15}] $crossing_clock_pins
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-unset_clock_uncertainty -hold $param_clock_pins
+unset_clock_uncertainty -hold $crossing_clock_pins
 timing_mode func
 detailed_placement
 check_placement -verbose
