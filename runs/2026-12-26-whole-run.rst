@@ -1,5 +1,5 @@
 The whole run of the loop retime: ``make signoff`` from a clean checkout
-=======================================================================
+========================================================================
 
 Run: ``make signoff SIGNOFF_FLAGS=--record NUM_CORES=12`` in a fresh clone of ``9c0bec8`` whose
 ``build/`` was an empty folder, started at 06:28:48 UTC, one run with no stop or restart. RTL of
@@ -177,9 +177,8 @@ took; the stage destroyed that net's wires too and started the router again, as 
 Each of the router's iterations then worked over every region of the block, as the timing ECO of
 full pass 6 had found: the first took 17 min 56 s and left 1,136 markers (the scan-enable net routed
 afresh among them), with a peak of 43.2 GB; the second had reached 40% in 7 minutes with 1,049. The
-run was stopped there, at 10:41, since the rest of the router, the final step, sign-off and the own
-checks (about an hour and a quarter more) would not have ended within the session. This ECO result
-has not been signed off.
+run was stopped there, at 10:41: the rest of the router, the final step, sign-off and the own checks
+would have taken about an hour and a quarter more. This ECO result has not been signed off.
 
 So on this block an ECO that routes costs about as much as detailed routing, and the misses are
 better not made. Three changes take each at its cause, ahead of routing:
@@ -195,3 +194,27 @@ better not made. Three changes take each at its cause, ahead of routing:
 
 The ECO stage stays in the flow as the net under them, and starts no router when it finds nothing to
 mend.
+
+Hand-off views and the clock report
+-----------------------------------
+
+``make handoff`` wrote the views again from this run's final database (exit 0), although the run is
+not signed off. The Liberty models' clock-tree arcs (``min_clock_tree_path`` and
+``max_clock_tree_path``, rise, the first entry of each table) against the own clock report of the
+same database (func):
+
+==========  ======  =====================  ======================  ========================
+clock       corner  model min / max (ps)   clock report (ps)       max: report - model (ps)
+==========  ======  =====================  ======================  ========================
+core_clk    SS      206.5 / 261.6          251.0 to 293.6          32.0
+lane_clk    SS      134.0 / 195.9          155.5 to 207.3          11.4
+core_clk    FF      143.1 / 185.8          not run at FF           -
+lane_clk    FF      90.9 / 137.3           not run at FF           -
+==========  ======  =====================  ======================  ========================
+
+The hand-off record of pass 3 (``runs/2026-12-24-handoff-views.rst``) explains the two differences:
+the model counts from an ideal edge at an undriven clock port, where the clock report keeps the
+constraints' port driver (core_clk's BUFx4 into the pin put 31.6 ps between them on pass 3), and the
+model's minimum is the earliest sink's early arrival, where the report takes each sink's late one.
+This run's core_clk gap at the latest sink, 32.0 ps, is the same driver's; the lane_clk gap was not
+taken apart, and OpenSTA's latency report with the driver in place was not run on this database.

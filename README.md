@@ -6,109 +6,107 @@ three-pixel group a cycle (2.4 Gpixel/s), and sends each slice's stream over its
 source-synchronous lanes. Parameters arrive over an 8-bit register ring. The block holds 14 SRAM
 macros and is signed off in two modes, `func` and `shift`, at SS and FF.
 
-![routed layout of the whole run, placed cells coloured by unit, with the SRAM macros and the pin groups](runs/2026-12-25-whole-run-units.png)
+![routed layout of the whole run of the loop retime, placed cells coloured by unit, with the SRAM macros and the pin groups](runs/2026-12-26-whole-run-units.png)
 
-The block is **not signed off**: in the last whole run setup missed by 48.8 ps in the loop core, and
-every other check of `signoff` and every own check passed. The RTL has since been retimed in the loop
-core and the flow repairs to setup margins. Routed with the committed flow from that version's
-synthesized netlist, it meets setup by sign-off's slack check (+19.6 ps in both modes at every
-corner), and misses hold in shift at FF by 4.4 ps (`runs/2026-12-26-loop-retime.rst`); it has not yet
-had the whole run from a clean checkout or the rest of sign-off. The figures in the table come from the whole run
-(`runs/2026-12-25-whole-run.rst`): `make signoff SIGNOFF_FLAGS=--record NUM_CORES=12` from a clean
-checkout with an empty `build/`, RTL of `d560136`, flow of `5a84b01`, every stage from synthesis to
-the last own check. The run started at `577153e` and stopped once, in the threshold-voltage ECO, on an
-OpenSTA assertion; `5a84b01` mends that script alone, and the same command went on in the same
-`build/` from that stage (the record says how). Its verdict is SIGNOFF FAIL: slack is open (setup), and
-the electrical check failed only on its pending row, under which nothing failed any more; that row is
-gone, and the electrical check alone then passes on the same database. Rows that name another run
-come from it.
+The block is **not signed off**. The last whole run (`runs/2026-12-26-whole-run.rst`) was
+`make signoff SIGNOFF_FLAGS=--record NUM_CORES=12` from a clean checkout of `9c0bec8` with an empty
+`build/`, RTL of `25ccd62`, one run of 3 h 16 min with no stop. It meets setup at every corner in both
+modes (+12.4 ps at SS), where the whole run of release 1.0 missed by 48.8 ps in the loop core. Its
+verdict is SIGNOFF FAIL on three small misses outside the loop core: 21 pins on two nets over the
+320 ps slew limit at FF (326.3 ps at most), one register's clock pin over the 60 ps clock-slew limit
+at TT (63.6 ps), and hold in shift at FF by 0.7 ps at one synchronizer. All twelve own checks pass.
+The same build was taken on through a new ECO stage for these three kinds of miss
+(`flow/eco_fix.tcl`). Its router works over every region of the block, about 18 minutes an
+iteration, and that run was stopped in its second iteration; it has not been signed off. The flow now also mends each miss at its cause ahead of routing (a fanout limit
+at placement, registers moved off trunk nets after the tree, 15 ps more hold asked of the
+synchronizers' first stages before routing), with the ECO stage left as the net under them; the
+record gives what each was checked on. Neither has been through a whole run, which comes next.
 
 | target (SS, 0.63 V, 100 C unless stated) | specification | measured | run, commit |
 |---|---|---|---|
-| pixel rate, workload frame | 2,400 Mpixel/s | 2,400 (sign-off's goal passes) | whole run, `5a84b01` |
-| core_clk setup, 1.25 ns, 30 ps uncertainty, 5% OCV | slack >= 0 | **-48.8 ps** at 202 of 27,177 endpoints (func, SS; TNS -3.71 ns), all in the loop core; TT +21.5 ps, FF +19.6 ps | whole run, sign-off |
-| the same, with the loop retime, routed (not a whole run) | slack >= 0 | sign-off's slack check alone: setup **+19.6 ps** in both modes at every corner; hold -4.4 ps in shift at FF (32 endpoints, `u_param_regs`), passing elsewhere | loop retime, RTL `404dcd2`, flow `b0161f8` |
-| the same, loop stages of that run | +60 ps in each loop stage at placement, +40 ps at global route | loop stages at placement L1 +58.3 ps, L2 +53.9 ps (before any repair L1 +36.7, L2 -64.0); after the repairs (margin 40) of the clock tree +40.3 ps and of global route +40.0 ps, with no endpoint under 40 ps and no overflow | loop retime, RTL `404dcd2`, flow `b0161f8` |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | pass: func +3.6 (SS), +11.8 (TT), +1.6 ps (FF); shift +23.2, +12.6, +1.6 ps | whole run, sign-off |
-| clocks: slew, skew at the ports, propagation | sign-off's clocks check | pass (clock slew 44.5 ps at TT, limit 60) | whole run, sign-off |
-| core_clk skew, insertion delay | 80 ps, 350 ps | 65.3 ps; 254.9 to 320.2 ps func, 272.3 to 337.5 ps shift | whole run, own clock report |
-| lane_clk skew, insertion delay | 80 ps, 350 ps | 25.1 ps; 154.9 to 180.0 ps func, 283.0 to 308.1 ps shift | whole run, own clock report |
-| lane data to fclk[k] at the pins, SS and FF | within ±35 ps | -23.4 to +3.1 ps at SS, -9.9 to +7.4 ps at FF | whole run, own script |
-| scan chains | 16, shift through | 16 of 16 pass the shift simulation | whole run |
-| slew, capacitance, port buffers | Liberty's and the SDC's limits | pass: slew 298.1 ps at most (limit 320), every port buffered | whole run, sign-off |
-| SLVT share of standard cells | at most 32% | 12.9% of 150,892 cells | whole run |
-| outline | rectangle, aspect at most 1.5 | 252.72 x 180.63 um core, 257.04 x 184.95 um die (47,539.5 um2, sign-off's goal passes), 1.40 | whole run |
-| start utilization | 56% at RTL freeze | 56.03% at `e627183`; 54.97% with the netlist of `d560136` and 50.84% with that of `404dcd2` on the same outline | full pass 3, full pass 5, loop retime |
-| signal layers | M1 to M7, M8 and M9 power | M2 to M7; 0 router markers; sign-off's routing check passes | whole run |
-| static IR drop per rail | at most 3% | VDD 13.5 mV (2.14%), VSS 18.1 mV (2.87%); worst at the east edge, beyond the last VSS bump column (drop map of full pass 5: `runs/2026-12-24-full-pass-5-vss-drop.png`) | whole run, sign-off |
-| power at SS | (no target) | 120.1 mW (estimate: the SRAMs' power comes from their abstract models) | whole run, sign-off |
-| DRC, LVS | clean | DRC passes (no class beyond those that stock blocks break, on 99 of 494 windows); LVS passes | whole run, sign-off |
-| cells | planned 145,000 (the estimate of 49,000 instances corrected to the frozen RTL at 2 slices); bar 290,000 | 140,269 synthesized, 129,147 logic cells; 150,892 routed | whole run |
+| pixel rate, workload frame | 2,400 Mpixel/s | 2,400 (sign-off's goal passes) | whole run of the retime, `9c0bec8` |
+| core_clk setup, 1.25 ns, 30 ps uncertainty, 5% OCV | slack >= 0 | **+12.4 ps** (func, SS); TT +21.5 ps, FF +19.7 ps; shift +1,138.8 ps at SS | whole run of the retime, sign-off |
+| loop stages (the size-to-QP loop) | +60 ps in each stage at placement, +40 ps at global route | placement L1 +53.4 ps, L2 +57.7 ps (the repair stops on the lane outputs); global route's repair closes at +40.0 ps with no overflow | whole run of the retime, `scripts/loop_stages.tcl` |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | func +5.1 (SS), +13.1 (TT), +1.7 ps (FF); shift +10.2, +6.4, **-0.7 ps** (one synchronizer's first stage) | whole run of the retime, sign-off |
+| clocks: slew, skew at the ports, propagation | sign-off's clocks check | **fails** on one pin: clock slew 63.6 ps at TT (limit 60) at a register on a lane-clock trunk net; port skew passes | whole run of the retime, sign-off |
+| core_clk skew, insertion delay | 80 ps, 350 ps | 42.6 ps; 251.0 to 293.6 ps func, 271.4 to 314.0 ps shift | whole run of the retime, own clock report |
+| lane_clk skew, insertion delay | 80 ps, 350 ps | 51.8 ps; 155.5 to 207.3 ps func, 260.8 to 312.6 ps shift | whole run of the retime, own clock report |
+| lane data to fclk[k] at the pins, SS and FF | within ±35 ps | -21.9 to +3.7 ps at SS, -8.8 to +7.3 ps at FF | whole run of the retime, own script |
+| scan chains | 16, shift through | 16 of 16 pass the shift simulation | whole run of the retime |
+| slew, capacitance, port buffers | Liberty's and the SDC's limits | **slew fails** at FF: 21 pins over 320 ps, 326.3 ps at most (20 loads of one 123-load net, one of a repeater's 13); capacitance and port buffers pass | whole run of the retime, sign-off |
+| SLVT share of standard cells | at most 32% | 11.1% of 127,429 cells | whole run of the retime |
+| outline | rectangle, aspect at most 1.5 | 252.72 x 180.63 um core, 257.04 x 184.95 um die (47,539.5 um2, sign-off's goal passes), 1.40 | whole run of the retime |
+| start utilization | 56% at RTL freeze | 56.03% at `e627183`; 50.3% with the netlist of `25ccd62` on the same outline (54.7% at sign-off) | full pass 3, whole run of the retime |
+| signal layers | M1 to M7, M8 and M9 power | M2 to M7; 0 router markers; sign-off's routing check passes | whole run of the retime |
+| static IR drop per rail | at most 3% | VSS 17.4 mV (2.76%), VDD 11.3 mV (1.80%); worst at the east edge, beyond the last VSS bump column (drop map of full pass 5: `runs/2026-12-24-full-pass-5-vss-drop.png`) | whole run of the retime, sign-off |
+| power at SS | (no target) | 114.1 mW (estimate: the SRAMs' power comes from their abstract models) | whole run of the retime, sign-off |
+| DRC, LVS | clean | DRC passes (no class beyond those that stock blocks break, on 99 of 494 windows); LVS passes | whole run of the retime, sign-off |
+| cells | planned 145,000 (the estimate of 49,000 instances corrected to the frozen RTL at 2 slices); bar 290,000 | 121,007 synthesized, 110,744 logic cells; 127,429 placed | whole run of the retime, sign-off |
+| detailed routing memory | (machine: 47 GB, no swap needed) | peak 39,898 MB at 12 threads | whole run of the retime |
 
 What is closed: the function (the bench's twelve runs pass against the bit-exact model, including
 each reset alone, together and at its minimum length, across the crossings' handshakes and from a
 random start; the table of reset cases in the plan's Tests chapter lists one case covered only in
 part), the pixel rate, mutants (the one survivor of the current draw is rejected by the history-level
-proof, a unit test) and coverage, and on the whole run's routed block sign-off's size, rtl, structure, equiv, crossings,
-gatesim (24 of 24), placement, grid, macros, routing, power, ir, drc, lvs, corners, parasitics,
-clocks, constrained, exceptions, sdc, electrical (slew, capacitance, port buffers) and goals checks,
-hold in both modes at every corner, and the project's twelve own checks (scan, reset, lane window,
-clock report, SLVT share and outline, each beside the case that must make it fail).
+proof, a unit test) and coverage, setup in both modes at every corner, and on the whole run's routed
+block sign-off's size, rtl, structure, equiv, crossings, gatesim (24 of 24), placement, grid, macros,
+routing, power, ir, drc, lvs, corners, parasitics, constrained, exceptions, sdc and goals checks,
+and the project's twelve own checks (scan, reset, lane window, clock report, SLVT share and outline,
+each beside the case that must make it fail).
 
-What is open, in `signoff/pending` with its figure and cause: setup. In the whole run the miss was
-the loop core's rate-control arithmetic: 37 cells, 32 of them SLVT, and 1.22 ns of data path from
-`p_residual` to `ring_state` against the 1.25 ns period. Four physical attempts at it are recorded
-(the tree's arrival, the rebuilt flow, leaf moves, sizing on the routed database), and none met it;
-the whole run's -48.8 ps is still the best signed-off figure. The fifth attempt is in the RTL
+Setup was the one miss of release 1.0 (-48.8 ps in the loop core's rate-control arithmetic, 37
+cells from `p_residual` to `ring_state`). Four physical attempts missed it; the fifth is in the RTL
 (`runs/2026-12-25-loop-stages.rst`, `runs/2026-12-26-loop-retime.rst`). L2 decodes every QP that a
 group can lead to beside the size compares and only chooses among them, and work that L1 did not
-need moves to N or L2. The retime first started over the frozen outline's utilization (57.08%); the
-room came from the history levels, whose 96 copies of three bit-length counts had been a third of
-the block's standard-cell area and are now thermometers encoded once (proved equal to the release's
-by `tests/unit/loop/level_proof.sh`). The netlist now starts at 50.84%. With the flow repairing to
-60 ps at placement and 40 ps after the tree and at global route, the loop stages place at L1
-+58.3 ps and L2 +53.9 ps, short of 60 ps by 1.7 and 6.1 ps, because the placement repair ends on
-the lane outputs, whose budgets only hold once the tree exists. After the tree and at global route the stage repairs closed at +40.3 and +40.0 ps with no overflow (the loop stages read L1 +42.1 ps and L2 +40.5 ps after the tree). The same build was
-routed (0 markers, 1 h 24 min, peak 39.7 GB at 10 threads), and sign-off's slack check alone then
-read setup at +19.6 ps and one new miss, hold in shift at FF at -4.4 ps on 32 parameter-register
-endpoints, which the flow's routed-database ECO does not mend (it passed at +1.6 ps in the whole
-run). The whole run of this version, with every check, is next. The record check
-compares later runs with the whole run's `runs/signoff.csv`; it had nothing to compare in the run
-that wrote it. The SRAM macros have abstract, typical-only models, so every figure that rests on them
+need moves to N or L2. The room for it came from the history levels, whose 96 copies of three
+bit-length counts had been a third of the block's standard-cell area and are now thermometers
+encoded once (proved equal to the release's by `tests/unit/loop/level_proof.sh`). The flow repairs
+setup to 60 ps at placement and 40 ps after the tree and at global route. In the whole run of the
+retime the loop stages place at L1 +53.4 ps and L2 +57.7 ps, 6.6 and 2.3 ps short of the 60 ps
+aim, because the placement repair ends on the lane outputs, whose budgets only hold once the tree
+exists; global route closes at +40.0 ps, and sign-off reads +12.4 ps.
+
+What is open: the three misses of the whole run of the retime, all on the routed block and none in
+the loop core (its record gives each path). A 123-load net in the line store routes as a resistive
+tree whose far loads see 107 ps of wire delay, where the placement estimate had read them under
+250 ps; the tree builder left one register on a lane-clock trunk net; and a crossing into a
+synchronizer between two trees under scan_clk reads 11 ps tighter after extraction than on the
+placement estimate, as the parameter registers did in the routed build before it (the flow now asks
+those for 15 ps more hold). The ECO stage `flow/eco_fix.tcl` (`make eco-fix`, between the
+threshold-voltage ECO and the final step) mends exactly these three kinds of miss on the routed
+database; its one trial was stopped in its router, and no run with it or with the three changes
+ahead of routing has been signed off. The three misses stand in `signoff/pending` with their
+figures and causes. The record check compares later runs with `runs/signoff.csv`,
+which the whole run of the retime rewrote (it had nothing to compare in the run that wrote
+it). The SRAM macros have abstract, typical-only models, so every figure that rests on them
 (their timing, their power in the drop analysis, their pins and blockages) is an estimate.
 
-CI passed in 1,234 s (21 minutes) on a clean clone of `8fac1de` with an empty home folder, against
-the aim of 20; it took 1,077 s at `577153e`, before the history-level proof joined it.
-The whole run took 4 h 43 min (07:58 to 12:41 UTC, the stop and restart included) on this
-machine's 15 cores at 12 threads (stage by stage in its record).
-Detailed routing stops after eight iterations; in the whole run it ended with no marker in 1 h 41 at
-12 threads and peaked at 46.7 GiB of the machine's 47.2 GiB (48.3 GB in use and 2.2 GB of swap at the
-most), about the same peak as at 10 and 14 threads, so the router's memory follows the design and not
-the thread count. The router now runs in a process of its own on jemalloc, and on the whole run's
-input it peaked at 42,383 MB through three iterations with the same markers and wire length
-(`runs/2026-12-25-router-memory.rst`). The hand-off views (`make handoff`) were written from the whole run's final
-database; two runs of the views on pass 3's database were byte-identical
-(`runs/2026-12-24-handoff-views.rst`). One bench run (`test=mpp`) uses an 83 MHz lane clock, below
-the specified 625 MHz, to make words wait in the word buffers.
+CI passed in 1,442 s on a clean clone of `ea2a527` with an empty home folder, at three threads
+beside a flow run on the same machine, against the aim of 20 minutes; it took 1,234 s alone at
+`8fac1de`.
+The whole run of the retime took 3 h 16 min (06:28:48 to 09:44:23 UTC) on this machine's 15 cores
+at 12 threads, stage by stage in its record; the whole run of release 1.0 took 4 h 43 min. Detailed
+routing stops after eight iterations; it ended with no marker in 1 h 16 and peaked at 39,898 MB
+(the router runs in a process of its own on jemalloc, `runs/2026-12-25-router-memory.rst`), which
+left about 7 GB of the machine's 47 GB free. The hand-off views (`make handoff`) were written again from the
+whole run of the retime's final database, although that run is not signed off; their clock-tree
+arcs are compared with the clock report in its record.
+Two runs of the views on pass 3's database were byte-identical (`runs/2026-12-24-handoff-views.rst`).
+One bench run (`test=mpp`) uses an 83 MHz lane clock, below the specified 625 MHz, to make words
+wait in the word buffers.
 
 ## Release
 
-Release 1.0 is commit `5a84b01`: the RTL of `d560136` and the flow that the whole run built. It is
-**not signed off**. The whole run's verdict is SIGNOFF FAIL (setup open at -48.8 ps; the electrical
-check failed only on a pending row that no longer had a miss under it, and passes alone with the row
-removed), so `signoff run signoff/dsc_encoder.toml --release` was not run. The one miss stands in
-`signoff/pending` with its figure and cause. `make handoff` builds the hand-off views and the
-per-lane skew report from the final database (`build/handoff/`); they carry the setup miss inside the
-loop core, which no port budget touches.
+Release 1.0 is commit `5a84b01`: the RTL of `d560136` and the flow that the whole run of 1.0 built. It
+is **not signed off**: its whole run's verdict was SIGNOFF FAIL on setup (-48.8 ps), so
+`signoff run signoff/dsc_encoder.toml --release` was not run (`runs/2026-12-25-whole-run.rst`).
+`make handoff` builds the hand-off views and the per-lane skew report from the final database
+(`build/handoff/`).
 
-Since the release the RTL has changed in the loop core (the retime above, with every function check
-run again) and the flow in three places, none of them yet in a whole run of its own. The setup
-repairs aim at 60 ps at placement and 40 ps after the tree and at global route, where they aimed at
-0, and were run on the retimed RTL through global route. The other two were checked on the whole
-run's own data. Detailed routing runs in a process of its own on jemalloc, and gave
-the same markers and wire length through three iterations. The threshold-voltage ECO reads its
-parasitics for each corner and sets the tester budgets afresh, and on the whole run's routed database
-it made the same 53 swaps and wrote a byte-identical database (`runs/2026-12-25-shift-reference.rst`).
+No release 1.1 is named. The whole run of the retime closed setup but failed sign-off on the three
+misses above, so `--release` was not run on it either. Since that run the flow has changed in four
+places, none of them yet in a whole run: the ECO stage, the fanout limit at placement, the registers
+moved off trunk nets after the tree, and the synchronizers' extra hold before routing.
 
 ## Tools
 
@@ -124,7 +122,7 @@ memory and swap, and `make` stops ahead of it with that message when less is fre
 |---|---|
 | `make ci` | the test command: regenerates the cases and compares, model checks, unit benches and the history-level proof (also on a faulty copy), the reset simulation, the bench and mutants under `signoff`, the flow through global placement with its checks, and early sign-off |
 | `make bench` | `signoff run signoff/dsc_encoder.toml --only lock,design,bench` |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco-vt`, `make finish` | the flow to GDS, each stage redone only when its inputs change; `eco-vt` swaps threshold voltages on the routed database for slew, hold and setup |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco-vt`, `make eco-fix`, `make finish` | the flow to GDS, each stage redone only when its inputs change; `eco-vt` swaps threshold voltages on the routed database for slew, hold and setup; `eco-fix` mends what is left over the slew and clock-slew limits and under 3 ps of hold with new buffers and moved clock pins, and routes the changed nets again (no router when nothing is left) |
 | `make` (`make handoff`) | the flow to GDS, then the hand-off views in `build/handoff/`: Liberty timing models at SS, TT and FF (written with the ports undriven), the abstract LEF, the resolved SDC of each mode, and the GDS, netlist and SPEF |
 | `make signoff` | the flow to GDS, `signoff run signoff/dsc_encoder.toml` (every check), then `make own-checks` |
 | `make own-checks` | the project's own checks on the final database, each beside a case that must fail: scan shift simulation, reset simulation, lane skew, clock report, SLVT share, outline |
