@@ -81,8 +81,8 @@ which the whole run of the retime rewrote (it had nothing to compare in the run 
 it). The SRAM macros have abstract, typical-only models, so every figure that rests on them
 (their timing, their power in the drop analysis, their pins and blockages) is an estimate.
 
-CI passed in 1,442 s on a clean clone of `ea2a527` with an empty home folder, at three threads
-beside a flow run on the same machine, against the aim of 20 minutes; it took 1,234 s alone at
+CI passed in 1,381 s (23 minutes) on a clean clone of `1c86343` with an empty home folder, at three
+threads beside a flow run on the same machine, over the aim of 20 minutes; it took 1,234 s at
 `8fac1de`.
 The whole run of the retime took 3 h 16 min (06:28:48 to 09:44:23 UTC) on this machine's 15 cores
 at 12 threads, stage by stage in its record; the whole run of release 1.0 took 4 h 43 min. Detailed
