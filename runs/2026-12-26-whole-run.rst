@@ -195,6 +195,37 @@ better not made. Three changes take each at its cause, ahead of routing:
 The ECO stage stays in the flow as the net under them, and starts no router when it finds nothing to
 mend.
 
+The three changes ahead of routing, from placement to the pre-route repair
+--------------------------------------------------------------------------
+
+The flow of ``1c86343`` ran in a copy of this run's ``build/`` at 12 threads (``make grt``, then the
+route stage up to its pre-route repair, which was stopped when detailed routing began). Synthesis and
+floorplan ran again, since ``flow/config.mk`` is one of their inputs, and gave the same netlist and
+outline. Against this run:
+
+=====================================  ==============================  ==============================
+point                                  whole run (``9c0bec8``)         with the three changes
+=====================================  ==============================  ==============================
+placement's repair_design              14 slew violations; 23 buffers  14 slew and 42 fanout
+                                       in 14 nets                      violations; 93 buffers in 56
+                                                                       nets
+loop stages placed, L1 / L2            +53.4 / +57.7 ps                +53.0 / +58.0 ps
+registers moved off trunk nets         (no rule)                       0 (this tree left none there)
+clock-tree repair, start / end         +18.3 / +40.1 ps; hold +4.9 ps  +13.0 / +40.2 ps; hold +9.3 ps
+                                       after legalization              after legalization
+loop stages after the tree, L1 / L2    +41.3 / +40.5 ps                +40.2 / +40.2 ps
+global route                           no overflow, 1,051,008 um;      no overflow, 1,051,025 um;
+                                       repair -61.9 to +40.0 ps        repair -37.5 to +40.0 ps
+pre-route repair, shift hold           507 endpoints, 507 buffers      550 endpoints, 551 buffers
+pre-route repair, func hold; setup     14 buffers; +44.8 ps            16 buffers; +42.9 ps
+=====================================  ==============================  ==============================
+
+The fanout limit costs the loop stages nothing at placement. The tree built in this run put no
+register on a trunk net, so that rule did nothing here; it was seen to move exactly
+``first_pending`` on the whole run's tree database. The synchronizer rule added 43 endpoints to the
+shift hold repair. Nothing after the pre-route repair was run with these changes, so none of the
+three misses is yet shown gone on a routed block.
+
 Hand-off views and the clock report
 -----------------------------------
 
