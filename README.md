@@ -42,7 +42,7 @@ record gives what each was checked on. Neither has been through a whole run, whi
 | power at SS | (no target) | 114.1 mW (estimate: the SRAMs' power comes from their abstract models) | whole run of the retime, sign-off |
 | DRC, LVS | clean | DRC passes (no class beyond those that stock blocks break, on 99 of 494 windows); LVS passes | whole run of the retime, sign-off |
 | cells | planned 145,000 (the estimate of 49,000 instances corrected to the frozen RTL at 2 slices); bar 290,000 | 121,007 synthesized, 110,744 logic cells; 127,429 placed | whole run of the retime, sign-off |
-| detailed routing memory | (machine: 47 GB, no swap needed) | peak 39,898 MB at 12 threads | whole run of the retime |
+| detailed routing memory | (no target; the machine has 47 GB) | peak 39,898 MB at 12 threads | whole run of the retime |
 
 What is closed: the function (the bench's twelve runs pass against the bit-exact model, including
 each reset alone, together and at its minimum length, across the crossings' handshakes and from a
