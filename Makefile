@@ -43,8 +43,8 @@ ROUTE_INPUTS = $(FLOW_KEYS)/grt.key flow/backend.mk flow/route_pre.tcl flow/lane
 	flow/route_prepare.tcl flow/route_detail.tcl end_iteration=$(ROUTE_END_ITERATION)
 # The threshold-voltage ECO starts from detailed routing's own database (5_route_drt.odb) and writes
 # 5_route_vt.odb; the ECO of the last misses reads it and writes 5_route.odb, which the final step reads
-ECO_VT_INPUTS = $(FLOW_KEYS)/route.key flow/backend.mk flow/eco_vt.tcl flow/timing_mode.tcl
-ECO_FIX_INPUTS = $(FLOW_KEYS)/eco_vt.key flow/backend.mk flow/eco_fix.tcl flow/timing_mode.tcl flow/global_connect.tcl \
+ECO_VT_INPUTS = $(FLOW_KEYS)/route.key flow/backend.mk flow/eco_vt.tcl flow/eco_common.tcl flow/timing_mode.tcl
+ECO_FIX_INPUTS = $(FLOW_KEYS)/eco_vt.key flow/backend.mk flow/eco_fix.tcl flow/eco_common.tcl flow/timing_mode.tcl flow/global_connect.tcl \
 	end_iteration=$(ECO_END_ITERATION)
 FINISH_INPUTS = $(FLOW_KEYS)/eco_fix.key flow/backend.mk flow/final_pre.tcl
 

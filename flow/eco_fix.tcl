@@ -18,16 +18,8 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
-# Detailed routing's SDC without the shift budgets, as in flow/eco_vt.tcl
-set sdc_in [open $::env(RESULTS_DIR)/5_route_drt.sdc]
-set sdc_out [open $::env(RESULTS_DIR)/5_route_eco_fix.sdc w]
-while {[gets $sdc_in line] >= 0} {
-  if {![string match {*-clock \[get_clocks {scan_clk}\]*-reference_pin*} $line]} {
-    puts $sdc_out $line
-  }
-}
-close $sdc_in
-close $sdc_out
+source [file join [file dirname [info script]] eco_common.tcl]
+eco_sdc_without_shift_budgets $::env(RESULTS_DIR)/5_route_drt.sdc $::env(RESULTS_DIR)/5_route_eco_fix.sdc
 load_design 5_route_vt.odb 5_route_eco_fix.sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -41,16 +33,6 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_route_eco_vt.spef
 }
 
-# Each cell's master, place and nets, to find what the ECO changed
-proc eco_signature {inst} {
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    lappend nets [expr {$net eq "NULL" ? "-" : [$net getName]}]
-  }
-  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
-}
-
 timing_mode func
 timing_report "ECO fix before, func"
 shift_port_budgets
@@ -58,31 +40,19 @@ timing_report "ECO fix before, shift"
 timing_mode func
 
 remove_fillers
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [eco_signature $inst]
-}
+set before [eco_signatures $block]
 # Global routing follows the edits from here on
 global_route -start_incremental
 
 # Slew: the nets with a pin over 300 ps, 20 ps under sign-off's limit as in flow/eco_vt.tcl
 set_max_transition 300 [current_design]
-set slew_file $::env(REPORTS_DIR)/5_route_eco_fix_slew.rpt
-sta::redirect_file_begin $slew_file
-report_check_types -max_slew -violators
-sta::redirect_file_end
 set slew_nets {}
-set report [open $slew_file]
-while {[gets $report line] >= 0} {
-  if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
-    set iterm [$block findITerm $name]
-    if {$iterm eq "NULL" || $iterm eq ""} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+foreach iterm [eco_slew_violators $block $::env(REPORTS_DIR)/5_route_eco_fix_slew.rpt] {
+  set net [$iterm getNet]
+  if {[$net getSigType] eq "SIGNAL"} {
     dict set slew_nets [$net getName] $net
   }
 }
-close $report
 
 set count 0
 dict for {name net} $slew_nets {
@@ -187,37 +157,10 @@ repair_timing -hold -hold_margin 3 -verbose
 timing_mode func
 
 # Only new and resized cells move in legalization: the rest are locked around it
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-      && [dict get $before $name] eq [eco_signature $inst]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+eco_legalize $block $before
 
 # Every net of a cell that is new, resized, moved or reconnected loses its wires and is routed again
-set changed_nets {}
-set changed_cells 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [eco_signature $inst]} {
-    continue
-  }
-  incr changed_cells
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed_nets [$net getName] $net
-    }
-  }
-}
+lassign [eco_changed $block $before] changed_cells changed_nets
 # A trunk net that lost a register keeps no other changed cell, and its wire to the register's pin goes
 dict for {name net} $trunk_nets {
   dict set changed_nets $name $net
@@ -235,34 +178,9 @@ if {$changed_cells == 0 && ![dict size $changed_nets]} {
   exit
 }
 
-dict for {name net} $changed_nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL" && $wire ne ""} {
-    odb::dbWire_destroy $wire
-  }
-}
+eco_unroute $changed_nets
 global_route -end_incremental
-
-# The router can stop with DRT-1231 on a pin of a net that the ECO did not touch, whose access a moved
-# neighbour took. That net loses its wires too, and the router runs again, up to three times.
-set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_fix_drc.rpt \
-      -droute_end_iter $::env(ECO_END_ITERATION) -verbose 1} message]} {
-    break
-  }
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} [exec cat $log]]
-  if {$attempt >= 3 || ![llength $pins]} {
-    error "ECO fix: detailed routing stopped ($message) on attempt $attempt"
-  }
-  foreach {match pin} $pins {
-    set iterm [$block findITerm $pin]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
-      puts "ECO fix: $pin has no access point; its net [[$iterm getNet] getName] is routed again"
-      odb::dbWire_destroy [[$iterm getNet] getWire]
-    }
-  }
-}
+eco_detailed_route $block $::env(REPORTS_DIR)/5_route_eco_fix_drc.rpt ""
 
 filler_placement $::env(FILL_CELLS)
 source [file join [file dirname [info script]] global_connect.tcl]

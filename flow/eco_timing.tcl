@@ -21,16 +21,7 @@ proc eco_extract {} {
   }
 }
 
-
-# Each cell's master, place and nets, to find what the repair changed
-proc eco_signature {inst} {
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    lappend nets [expr {$net eq "NULL" ? "-" : [$net getName]}]
-  }
-  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
-}
+source [file join [file dirname [info script]] eco_common.tcl]
 
 eco_extract
 timing_mode func
@@ -39,10 +30,7 @@ shift_port_budgets
 timing_report "ECO before, shift"
 
 remove_fillers
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [eco_signature $inst]
-}
+set before [eco_signatures $block]
 
 # Slew and capacitance first: full pass 5's routed block had 9 signal pins over the 320 ps slew limit,
 # the worst at the inputs of two gates that global route's repair had cloned
@@ -67,69 +55,17 @@ timing_report "ECO after repair, before routing, shift"
 timing_mode func
 
 # Only new and resized cells move in legalization: the rest are locked around it
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-      && [dict get $before $name] eq [eco_signature $inst]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+eco_legalize $block $before
 
 # Every net of a cell that is new, resized, moved or reconnected loses its wires and is routed again
-set changed_nets {}
-set changed_cells 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [eco_signature $inst]} {
-    continue
-  }
-  incr changed_cells
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed_nets [$net getName] $net
-    }
-  }
-}
+lassign [eco_changed $block $before] changed_cells changed_nets
 puts "ECO: $changed_cells cells changed, [dict size $changed_nets] nets to route again"
 
 global_route -start_incremental
-dict for {name net} $changed_nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL" && $wire ne ""} {
-    odb::dbWire_destroy $wire
-  }
-}
+eco_unroute $changed_nets
 global_route -end_incremental
 
-# The router can stop with DRT-1231 on a pin of a net that the ECO did not touch, whose access a moved
-# neighbour took. That net loses its wires too, and the router runs again, up to three times.
-set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt \
-      -droute_end_iter $::env(ECO_END_ITERATION) -verbose 1} message]} {
-    break
-  }
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} [exec cat $log]]
-  if {$attempt >= 3 || ![llength $pins]} {
-    orfs_write_db $::env(RESULTS_DIR)/5_4_eco_failed.odb
-    error "ECO: detailed routing stopped ($message) on attempt $attempt"
-  }
-  foreach {match pin} $pins {
-    set iterm [$block findITerm $pin]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
-      puts "ECO: $pin has no access point; its net [[$iterm getNet] getName] is routed again"
-      odb::dbWire_destroy [[$iterm getNet] getWire]
-    }
-  }
-}
+eco_detailed_route $block $::env(REPORTS_DIR)/5_route_eco_drc.rpt $::env(RESULTS_DIR)/5_4_eco_failed.odb
 
 filler_placement $::env(FILL_CELLS)
 source [file join [file dirname [info script]] global_connect.tcl]

@@ -10,20 +10,9 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
-# Detailed routing's SDC without the shift budgets
-# Extracted wires read the shift budgets' paths as sign-off does, so the flow's allowance for its
-# placement estimates is left out here. The budgets in the stage's SDC still hold that allowance, and
-# setting them again would keep it, so they are dropped on loading and set afresh. Kept, they read the
-# whole run's worst ring_in_data hold at -26.6 ps at FF where sign-off read +3.4.
-set sdc_in [open $::env(RESULTS_DIR)/5_route_drt.sdc]
-set sdc_out [open $::env(RESULTS_DIR)/5_route_eco_vt.sdc w]
-while {[gets $sdc_in line] >= 0} {
-  if {![string match {*-clock \[get_clocks {scan_clk}\]*-reference_pin*} $line]} {
-    puts $sdc_out $line
-  }
-}
-close $sdc_in
-close $sdc_out
+# Detailed routing's SDC without the shift budgets (flow/eco_common.tcl says why)
+source [file join [file dirname [info script]] eco_common.tcl]
+eco_sdc_without_shift_budgets $::env(RESULTS_DIR)/5_route_drt.sdc $::env(RESULTS_DIR)/5_route_eco_vt.sdc
 load_design 5_route_drt.odb 5_route_eco_vt.sdc
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -165,25 +154,13 @@ timing_mode func
 # Slew, at every corner, against a limit 20 ps below the 320 ps that sign-off applies, since sign-off's
 # fast corner read full pass 6's worst pins 3.6 ps over where its slow corner read them under
 set_max_transition 300 [current_design]
-set slew_file $::env(REPORTS_DIR)/5_route_eco_vt_slew.rpt
-sta::redirect_file_begin $slew_file
-report_check_types -max_slew -violators
-sta::redirect_file_end
 set slew_drivers {}
-set report [open $slew_file]
-while {[gets $report line] >= 0} {
-  if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
-    set iterm [$block findITerm $name]
-    if {$iterm eq "NULL" || $iterm eq ""} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL"} continue
-    set driver [net_driver $net]
-    if {$driver ne "" && [lsearch -exact $slew_drivers $driver] < 0} {
-      lappend slew_drivers $driver
-    }
+foreach iterm [eco_slew_violators $block $::env(REPORTS_DIR)/5_route_eco_vt_slew.rpt] {
+  set driver [net_driver [$iterm getNet]]
+  if {$driver ne "" && [lsearch -exact $slew_drivers $driver] < 0} {
+    lappend slew_drivers $driver
   }
 }
-close $report
 # The driver and the cells that drive its inputs take the fastest threshold voltage: the sharper input
 # transition shortens the driver's own a little (pass 6: one BUFx6f in SLVT still left its 43 loads
 # 0.4 ps over at FF)
