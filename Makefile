@@ -209,7 +209,7 @@ eco-timing: $(FLOW_BUILD)/route.done
 # each mode, and copies of the GDS, netlist and SPEF
 HANDOFF_DIR = build/handoff
 HANDOFF_VIEW = VIEW_DB=$(FLOW_RESULTS)/6_final.odb VIEW_SPEF=$(FLOW_RESULTS)/6_final.spef VIEW_DIR=$(HANDOFF_DIR)
-.PHONY: all handoff
+.PHONY: all handoff clock-arcs
 .DEFAULT_GOAL := all
 all: handoff
 
@@ -227,7 +227,20 @@ handoff: $(FLOW_BUILD)/finish.done
 	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF_DIR)/dsc_encoder.v
 	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/dsc_encoder.spef
 	$(MAKE) --no-print-directory lane-skew
+	$(MAKE) --no-print-directory clock-arcs
 	ls -l $(HANDOFF_DIR)
+
+# The models' clock-tree arcs beside the sinks' arrivals at SS and FF, with the ports driven as in the
+# clock report and undriven as in the models, four sessions side by side
+clock-arcs:
+	pids=""; for corner in SS FF; do for driven in 1 0; do \
+		ARCS_DB=$(CHECK_DB) ARCS_SPEF=$(CHECK_SPEF) ARCS_CORNER=$$corner ARCS_DRIVEN=$$driven \
+			ARCS_LIBERTY=$(HANDOFF_DIR)/dsc_encoder_$$corner.lib \
+			$(OPENROAD) -exit -no_init -threads 1 scripts/clock_arcs.tcl \
+			> $(HANDOFF_DIR)/clock_arcs_$${corner}_$$driven.log 2>&1 & pids="$$pids $$!"; \
+	done; done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h -A3 '^corner clock' $(HANDOFF_DIR)/clock_arcs_*.log | tee $(HANDOFF_DIR)/dsc_encoder_clock_arcs.rpt; \
+	exit $$status
 
 # Through global placement, then the flow's own checks on the placed database
 # CI places without the timing-driven and routability-driven modes, which took 25 to 30 of CI's
