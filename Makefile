@@ -371,7 +371,11 @@ unit:
 level-proof-fault:
 	! bash tests/unit/loop/level_proof.sh --fault
 
-.PHONY: xcheck xcheck-fault level-proof-fault
+# The loop core's restart assertion must fire on a copy whose input loses the first-group flag after a flush
+restart-fault:
+	bash tests/unit/loop/restart_fault.sh
+
+.PHONY: xcheck xcheck-fault level-proof-fault restart-fault
 
 xcheck:
 	bash tests/xcheck/run.sh
@@ -400,5 +404,5 @@ early: ci-flow
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED_GP) --out build/signoff/early -j $(NUM_CORES)
 
 # The test command of the repository
-ci: check-cases model-test unit level-proof-fault xcheck function early flow-case-pin-side
-	@echo "ci: 9 passed, 0 failed"
+ci: check-cases model-test unit level-proof-fault restart-fault xcheck function early flow-case-pin-side
+	@echo "ci: 10 passed, 0 failed"

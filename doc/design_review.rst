@@ -291,9 +291,15 @@ that covers it. Bench runs are named as in ``design.json``; ``flow`` runs are re
      - minor
      - None in the RTL. Both versions rely on every slice restarting with a first group after a
        clear (the release for QP, quantizer terms and fullness), and the front always restarts
-       at line 0, group 0. No assertion states the rule yet.
-     - bench ``core_reset``, ``resets`` and ``reset_lanes``; loop unit tests ``small_flush`` and
-       ``small_reset``; the reviewer's differential runs with 58,655 flushes and resets
+       at line 0, group 0. The loop core asserts at its input that the first group of each slice
+       after a flush or reset carries the first-group flag. The assertion and its one bit per
+       slice are left out of synthesis.
+     - assertion ``slice_restarts_first`` in every loop unit test and bench run; seen to fail on
+       a copy whose input drops the first-group flag after a flush (``make restart-fault``,
+       ``tests/unit/loop/restart_fault.sh``, in ``make ci``), and in the bench's six reset runs on
+       a copy of the front that keeps its group count through a clear; bench ``core_reset``,
+       ``resets`` and ``reset_lanes``; loop unit tests ``small_flush`` and ``small_reset``; the
+       reviewer's differential runs with 58,655 flushes and resets
    * - V6
      - The start-of-slice quantizer terms are decoded from the active set itself, so the loop
        core now tolerates a later parameter change than the release, whose registered decode lagged

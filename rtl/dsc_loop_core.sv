@@ -791,4 +791,22 @@ module dsc_loop_core
   qp_in_range: assert property (@(posedge clk) disable iff (rst_q)
     !(p_valid && qp_next > QP_BITS'(QP_MAX)));
 
+`ifndef SYNTHESIS
+  // Slices with no group since the last clear. They start at zero so that a random start state
+  // cannot trip the check before the first reset reaches rst_q.
+  logic [SLICES-1:0] restart_pending = '0;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      restart_pending <= '1;
+    end else if (group_valid) begin
+      restart_pending[group.slice] <= 1'b0;
+    end
+  end
+
+  // After a clear a slice must restart at its first group, since a cut-off group leaves its left sample in the ring
+  slice_restarts_first: assert property (@(posedge clk) disable iff (clear)
+    !(group_valid && restart_pending[group.slice] && !group.first));
+`endif
+
 endmodule

@@ -120,7 +120,7 @@ memory and swap, and `make` stops ahead of it with that message when less is fre
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: regenerates the cases and compares, model checks, unit benches and the history-level proof (also on a faulty copy), the reset simulation, the bench and mutants under `signoff`, the flow through global placement with its checks, and early sign-off |
+| `make ci` | the test command: regenerates the cases and compares, model checks, unit benches and the history-level proof (also on a faulty copy), the loop core's restart assertion on a faulty copy, the reset simulation, the bench and mutants under `signoff`, the flow through global placement with its checks, and early sign-off |
 | `make bench` | `signoff run signoff/dsc_encoder.toml --only lock,design,bench` |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco-vt`, `make eco-fix`, `make finish` | the flow to GDS, each stage redone only when its inputs change; `eco-vt` swaps threshold voltages on the routed database for slew, hold and setup; `eco-fix` mends what is left over the slew and clock-slew limits and under 3 ps of hold with new buffers and moved clock pins, and routes the changed nets again (no router when nothing is left) |
 | `make` (`make handoff`) | the flow to GDS, then the hand-off views in `build/handoff/`: Liberty timing models at SS, TT and FF (written with the ports undriven), the abstract LEF, the resolved SDC of each mode, and the GDS, netlist and SPEF |
