@@ -403,6 +403,7 @@ function:
 early: ci-flow
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED_GP) --out build/signoff/early -j $(NUM_CORES)
 
-# The test command of the repository
-ci: check-cases model-test unit level-proof-fault restart-fault xcheck function early flow-case-pin-side
+# The test command of the repository. Its two longest targets come first, so that under make -j 2 the
+# short ones run beside the function checks while the flow places.
+ci: early function flow-case-pin-side check-cases model-test unit level-proof-fault restart-fault xcheck
 	@echo "ci: 10 passed, 0 failed"
