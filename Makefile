@@ -154,7 +154,7 @@ $(FLOW_BUILD)/eco_vt.done: $(FLOW_KEYS)/eco_vt.key
 
 # ECO of the last slew, clock-slew and hold misses on the routed database (flow/eco_fix.tcl): buffers
 # split the nets over the slew limit, registers on trunk nets over the clock-slew limit move to a leaf,
-# delay buffers mend hold under 3 ps, and the nets of the changed cells are routed again. Its router
+# delay buffers mend hold under 1 ps, and the nets of the changed cells are routed again. Its router
 # loads the whole block and works over every region in its first iteration (43.2 GB at the peak on the
 # whole run of 9c0bec8), so it runs on jemalloc and asks for the memory that detailed routing does.
 ECO_END_ITERATION ?= 8

@@ -1,10 +1,13 @@
 # ECO of the last slew, clock-slew and hold misses on the routed database, after the threshold-voltage ECO
 # (flow/eco_vt.tcl), whose swaps can change neither a net's wires nor its loads.
-#   slew: a net with a pin over 300 ps at any corner gets a buffer of its driver's kind (BUFx10 in SLVT
+#   slew: a net with a pin over 318 ps at any corner gets a buffer of its driver's kind (BUFx10 in SLVT
 #         where the driver is no buffer) for the half of its loads farthest from the driver, placed at
 #         their centre;
 #   clock slew: a register over the limit on a trunk net moves to the nearest leaf buffer of that net;
-#   hold: repair_timing inserts delay buffers on the endpoints under 3 ps, in func and in shift.
+#   hold: repair_timing inserts delay buffers on the endpoints under 1 ps, in func and in shift.
+# The thresholds sit just inside sign-off's limits, since on this block any router run after an ECO
+# costs about as much as detailed routing: the second whole run of the retime routed nine changes that
+# sign-off did not need, for over an hour, and did not converge.
 # The new cells are legalized with every other cell locked, and the nets of every changed cell lose their
 # wires and are routed again. Sign-off times the result.
 # Reads 5_route_vt.odb (the threshold-voltage ECO's result) and writes 5_route.odb, which the final
@@ -44,8 +47,9 @@ set before [eco_signatures $block]
 # Global routing follows the edits from here on
 global_route -start_incremental
 
-# Slew: the nets with a pin over 300 ps, 20 ps under sign-off's limit as in flow/eco_vt.tcl
-set_max_transition 300 [current_design]
+# Slew: the nets with a pin over 318 ps. On the whole run of 9c0bec8 this extraction read the two worst
+# pins 3.0 and 1.8 ps above sign-off's.
+set_max_transition 318 [current_design]
 set slew_nets {}
 foreach iterm [eco_slew_violators $block $::env(REPORTS_DIR)/5_route_eco_fix_slew.rpt] {
   set net [$iterm getNet]
@@ -114,7 +118,8 @@ foreach net [$block getNets] {
     set inst [$iterm getInst]
     if {[string match BUF* [[$inst getMaster] getName]]} {
       lappend buffers $inst
-    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[$inst getMaster] getName]]} {
+      # clock gates stay: flow/cts_post.tcl hangs their copies one level above the leaves on purpose
       lappend registers $iterm
     }
   }
@@ -149,11 +154,12 @@ foreach net [$block getNets] {
 }
 puts "ECO fix: $moved registers moved off trunk nets"
 
-# Hold, under 3 ps in func and in shift, on the extracted wires of the unchanged nets
+# Hold, under 1 ps in func and in shift, on the extracted wires of the unchanged nets (this extraction read
+# the whole run's one hold miss at -0.7 ps, as sign-off did)
 timing_mode func
-repair_timing -hold -hold_margin 3 -verbose
+repair_timing -hold -hold_margin 1 -verbose
 timing_mode shift
-repair_timing -hold -hold_margin 3 -verbose
+repair_timing -hold -hold_margin 1 -verbose
 timing_mode func
 
 # Only new and resized cells move in legalization: the rest are locked around it
