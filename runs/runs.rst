@@ -284,3 +284,15 @@ file.
      - pass (0 router markers)
      - 16,597.6 (sign-off)
      - 2026-12-26-whole-run.rst
+   * - 2026-12-26
+     - second whole run of the loop retime (``make signoff`` from a clean checkout), stopped in the
+       ECO stage's router; its routed block without the ECO taken on in a copy of the build
+     - 25ccd62 (RTL), b04617d (flow)
+     - no verdict for the run; the copy: sign-off PASS (27 passed) and own checks (12 of 12 pass)
+     - +8.1 (sign-off of the copy; TT +18.0, FF +15.9)
+     - 0.0 (sign-off, setup)
+     - +2.5 (sign-off, FF, func and shift)
+     - 0
+     - pass (0 router markers)
+     - 16,615.2 (sign-off of the copy)
+     - 2026-12-26-whole-run-2.rst
