@@ -7,12 +7,12 @@ Run: ``make signoff SIGNOFF_FLAGS=--record NUM_CORES=12`` in a fresh clone of ``
 ``b0a996d``, so the three changes ahead of routing and the ECO stage ``flow/eco_fix.tcl`` ran in a
 whole run for the first time. ``signoff/pending`` held only the project's mutant row.
 
-The run did not end. Every stage up to the threshold-voltage ECO ran as planned, and detailed
-routing ended with no marker. The ECO stage then made nine small changes (2 slew buffers, 6 clock gates moved, 1 hold buffer) and started the
-router, which worked over the whole block in every iteration, stopped twice with DRT-1231 and did not
-converge. The run was stopped at 16:13:21, 3 h 46 min in, in the router's second attempt, because its
-remaining iterations, the final step and sign-off would not have ended within the session. It has no
-verdict.
+The run did not end. Every stage up to the threshold-voltage ECO ran as planned, and detailed routing
+ended with no marker. The ECO stage then made nine small changes (2 slew buffers, 6 clock gates moved,
+1 hold buffer) and started the router, which worked over the whole block in every iteration, stopped
+twice with DRT-1231 and did not converge. The run was stopped at 16:13:21, 3 h 46 min in, in the
+router's second attempt, because its remaining iterations and a possible third attempt, the final step,
+sign-off and the own checks could have taken three hours more. It has no verdict.
 
 To learn what the ECO was mending, the same build was taken on without it (section `Sign-off of the
 routed block without the ECO`_).
@@ -53,9 +53,10 @@ The three changes ahead of routing
 
 Each did what it was written for:
 
-- the fanout limit split all 42 nets over 64 loads at placement, and after the threshold-voltage
-  ECO the worst signal slew on the routed block read 300.9 ps at the ECO's corners (it was 325.3 ps
-  on the net of 123 loads in the whole run of ``9c0bec8``);
+- the fanout limit split all 42 nets over 64 loads at placement. On the routed block 62 pins still
+  read over 300 ps at the flow's corners (325.3 ps at most, at ``place15647/A``) before the
+  threshold-voltage ECO, whose swaps of five drivers brought the worst to 300.9 ps; sign-off then
+  read 300.9 ps at SS and 300.6 ps at FF against its 320 ps limit;
 - the tree left no register on a trunk net, so the move after the tree had nothing to do;
 - the pre-route repair took 550 shift endpoints under the raised hold requirement instead of 507.
 
@@ -142,12 +143,15 @@ macros, power, drc, constrained, exceptions, sdc, mutants, ir, rtl, routing and 
 What this run shows
 -------------------
 
-The three changes ahead of routing mended all three misses of the whole run of ``9c0bec8``, and the
-routed block passed sign-off without any ECO. The ECO stage then cost the run its verdict: its
-thresholds sat under sign-off's limits (300 ps of slew where sign-off allows 320, a clock-gate copy's
-clock pin judged at SS where sign-off judges register clock pins at TT, hold under 3 ps), so it found
-nine changes for items that sign-off passes, and on this block any router run after an ECO works over every
-region in every iteration and can stop on pins that the ECO never touched.
+None of the three misses of the whole run of ``9c0bec8`` recurred, and the routed block passed
+sign-off without any ECO. The fanout limit and the synchronizers' extra hold did their part; the
+register move after the tree had nothing to do here, because this tree left no register on a trunk
+net, so that change is still shown only on the earlier run's tree database. The ECO stage then cost
+the run its verdict: its thresholds sat under sign-off's limits (300 ps of slew where sign-off allows
+320, a clock-gate copy's clock pin judged at SS where sign-off judges register clock pins at TT, hold
+under 3 ps), so it made nine changes for items that sign-off passes, and on this block any router run
+after an ECO works over every region in every iteration and can stop on pins that the ECO never
+touched.
 
 ``flow/eco_fix.tcl`` now acts only on what sign-off would fail:
 

@@ -6,53 +6,56 @@ three-pixel group a cycle (2.4 Gpixel/s), and sends each slice's stream over its
 source-synchronous lanes. Parameters arrive over an 8-bit register ring. The block holds 14 SRAM
 macros and is signed off in two modes, `func` and `shift`, at SS and FF.
 
-![routed layout of the whole run of the loop retime, placed cells coloured by unit, with the SRAM macros and the pin groups](runs/2026-12-26-whole-run-units.png)
+![routed layout of the second whole run of the retime, placed cells coloured by unit, with the SRAM macros and the pin groups](runs/2026-12-26-whole-run-2-units.png)
 
-The block is **not signed off**. The last whole run (`runs/2026-12-26-whole-run.rst`) was
-`make signoff SIGNOFF_FLAGS=--record NUM_CORES=12` from a clean checkout of `9c0bec8` with an empty
-`build/`, RTL of `25ccd62`, one run of 3 h 16 min with no stop. It meets setup at every corner in both
-modes (+12.4 ps at SS), where the whole run of release 1.0 missed by 48.8 ps in the loop core. Its
-verdict is SIGNOFF FAIL on three small misses outside the loop core: 21 pins on two nets over the
-320 ps slew limit at FF (326.3 ps at most), one register's clock pin over the 60 ps clock-slew limit
-at TT (63.6 ps), and hold in shift at FF by 0.7 ps at one synchronizer. All twelve own checks pass.
-The same build was taken on through a new ECO stage for these three kinds of miss
-(`flow/eco_fix.tcl`). Its router works over every region of the block, about 18 minutes an
-iteration, and that run was stopped in its second iteration; it has not been signed off. The flow now also mends each miss at its cause ahead of routing (a fanout limit
-at placement, registers moved off trunk nets after the tree, 15 ps more hold asked of the
-synchronizers' first stages before routing), with the ECO stage left as the net under them; the
-record gives what each was checked on. Neither has been through a whole run, which comes next.
+The block is **not yet signed off by a whole run**. The latest whole run
+(`runs/2026-12-26-whole-run-2.rst`) was `make signoff SIGNOFF_FLAGS=--record NUM_CORES=12` from a
+clean checkout of `b04617d` with an empty `build/`, RTL of `25ccd62`. It routed the block with no
+marker and then stopped in its ECO stage: that stage's thresholds sat under sign-off's limits, so it
+made nine changes for items that sign-off passes, and its router, which on this block works over every
+region in every iteration, did not converge; the run was stopped after 3 h 46 min. The same routed
+block without the ECO, taken on in a copy of that build through the final step, sign-off and the own
+checks, gave **SIGNOFF PASS** (27 checks passed, none open) and all twelve own checks passed. The
+three misses of the whole run before it (`runs/2026-12-26-whole-run.rst`, `9c0bec8`) do not recur
+there: the fanout limit at placement split the large nets, this tree left no register on a trunk net
+(so the move after the tree had nothing to do), and the synchronizers' extra hold before routing left
+shift hold at +2.5 ps at its worst, an SRAM input. The ECO stage now acts only on what sign-off would
+fail and finds nothing on that run's database. A whole run from a clean checkout that ends in SIGNOFF
+PASS, which release 1.1 needs, has not been made yet.
+
+The figures below are those of that sign-off ("second whole run, without the ECO") unless the row
+names the whole run of `9c0bec8`.
 
 | target (SS, 0.63 V, 100 C unless stated) | specification | measured | run, commit |
 |---|---|---|---|
-| pixel rate, workload frame | 2,400 Mpixel/s | 2,400 (sign-off's goal passes) | whole run of the retime, `9c0bec8` |
-| core_clk setup, 1.25 ns, 30 ps uncertainty, 5% OCV | slack >= 0 | **+12.4 ps** (func, SS); TT +21.5 ps, FF +19.7 ps; shift +1,138.8 ps at SS | whole run of the retime, sign-off |
-| loop stages (the size-to-QP loop) | +60 ps in each stage at placement, +40 ps at global route | placement L1 +53.4 ps, L2 +57.7 ps (the repair stops on the lane outputs); global route's repair closes at +40.0 ps with no overflow | whole run of the retime, `scripts/loop_stages.tcl` |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | func +5.1 (SS), +13.1 (TT), +1.7 ps (FF); shift +10.2, +6.4, **-0.7 ps** (one synchronizer's first stage) | whole run of the retime, sign-off |
-| clocks: slew, skew at the ports, propagation | sign-off's clocks check | **fails** on one pin: clock slew 63.6 ps at TT (limit 60) at a register on a lane-clock trunk net; port skew passes | whole run of the retime, sign-off |
-| core_clk skew, insertion delay | 80 ps, 350 ps | 42.6 ps; 251.0 to 293.6 ps func, 271.4 to 314.0 ps shift | whole run of the retime, own clock report |
-| lane_clk skew, insertion delay | 80 ps, 350 ps | 51.8 ps; 155.5 to 207.3 ps func, 260.8 to 312.6 ps shift | whole run of the retime, own clock report |
-| lane data to fclk[k] at the pins, SS and FF | within ±35 ps | -21.9 to +3.7 ps at SS, -8.8 to +7.3 ps at FF | whole run of the retime, own script |
-| scan chains | 16, shift through | 16 of 16 pass the shift simulation | whole run of the retime |
-| slew, capacitance, port buffers | Liberty's and the SDC's limits | **slew fails** at FF: 21 pins over 320 ps, 326.3 ps at most (20 loads of one 123-load net, one of a repeater's 13); capacitance and port buffers pass | whole run of the retime, sign-off |
-| SLVT share of standard cells | at most 32% | 11.1% of 127,429 cells | whole run of the retime |
-| outline | rectangle, aspect at most 1.5 | 252.72 x 180.63 um core, 257.04 x 184.95 um die (47,539.5 um2, sign-off's goal passes), 1.40 | whole run of the retime |
-| start utilization | 56% at RTL freeze | 56.03% at `e627183`; 50.3% with the netlist of `25ccd62` on the same outline (54.7% at sign-off) | full pass 3, whole run of the retime |
-| signal layers | M1 to M7, M8 and M9 power | M2 to M7; 0 router markers; sign-off's routing check passes | whole run of the retime |
-| static IR drop per rail | at most 3% | VSS 17.4 mV (2.76%), VDD 11.3 mV (1.80%); worst at the east edge, beyond the last VSS bump column (drop map of full pass 5: `runs/2026-12-24-full-pass-5-vss-drop.png`) | whole run of the retime, sign-off |
-| power at SS | (no target) | 114.1 mW (estimate: the SRAMs' power comes from their abstract models) | whole run of the retime, sign-off |
-| DRC, LVS | clean | DRC passes (no class beyond those that stock blocks break, on 99 of 494 windows); LVS passes | whole run of the retime, sign-off |
-| cells | planned 145,000 (the estimate of 49,000 instances corrected to the frozen RTL at 2 slices); bar 290,000 | 121,007 synthesized, 110,744 logic cells; 127,429 placed | whole run of the retime, sign-off |
-| detailed routing memory | (no target; the machine has 47 GB) | peak 39,898 MB at 12 threads | whole run of the retime |
+| pixel rate, workload frame | 2,400 Mpixel/s | 2,400 (sign-off's goal passes) | second whole run, without the ECO, `b04617d` |
+| core_clk setup, 1.25 ns, 30 ps uncertainty, 5% OCV | slack >= 0 | **+8.1 ps** (func, SS, a front-to-N path); TT +18.0 ps, FF +15.9 ps (lane outputs); shift +1,149.5 ps at SS | second whole run, without the ECO, sign-off |
+| loop stages (the size-to-QP loop) | +60 ps in each stage at placement, +40 ps at global route | placement L1 +53.0 ps, L2 +58.0 ps (the repair stops on the lane outputs); +40.2 ps in both after the tree; global route's repair closes at +40 ps with no overflow | second whole run, `scripts/loop_stages.tcl` |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | func +4.7 (SS), +13.0 (TT), +2.5 ps (FF); shift +16.2, +9.2, +2.5 ps | second whole run, without the ECO, sign-off |
+| clocks: slew, skew at the ports, propagation | sign-off's clocks check | passes; clock slew 26.6 ps at TT (limit 60) | second whole run, without the ECO, sign-off |
+| core_clk skew, insertion delay | 80 ps, 350 ps | 50.6 ps; 247.9 to 298.4 ps func, 269.3 to 319.9 ps shift | second whole run, without the ECO, own clock report |
+| lane_clk skew, insertion delay | 80 ps, 350 ps | 19.5 ps; 170.2 to 189.7 ps func, 275.9 to 295.4 ps shift | second whole run, without the ECO, own clock report |
+| lane data to fclk[k] at the pins, SS and FF | within ±35 ps | -22.3 to +6.9 ps at SS, -8.9 to +11.1 ps at FF | second whole run, without the ECO, own script |
+| scan chains | 16, shift through | 16 of 16 pass the shift simulation | second whole run, without the ECO |
+| slew, capacitance, port buffers | Liberty's and the SDC's limits | pass: slew 300.9 ps at most (SS; limit 320), capacitance 14.7 fF at most (limit 23.0) | second whole run, without the ECO, sign-off |
+| SLVT share of standard cells | at most 32% | 11.0% of 127,471 cells | second whole run, without the ECO |
+| outline | rectangle, aspect at most 1.5 | 252.72 x 180.63 um core, 257.04 x 184.95 um die (47,539.5 um2, sign-off's goal passes), 1.40 | second whole run |
+| start utilization | 56% at RTL freeze | 56.03% at `e627183`; 50.3% with the netlist of `25ccd62` on the same outline (54.7% at sign-off) | full pass 3, second whole run |
+| signal layers | M1 to M7, M8 and M9 power | M2 to M7; 0 router markers; sign-off's routing check passes | second whole run, without the ECO |
+| static IR drop per rail | at most 3% | VSS 17.5 mV (2.77%), VDD 11.4 mV (1.80%); worst at the east edge, beyond the last VSS bump column (drop map of full pass 5: `runs/2026-12-24-full-pass-5-vss-drop.png`) | second whole run, without the ECO, sign-off |
+| power at SS | (no target) | 114.1 mW (estimate: the SRAMs' power comes from their abstract models) | second whole run, without the ECO, sign-off |
+| DRC, LVS | clean | DRC passes (no class beyond those that stock blocks break, on 99 of 494 windows); LVS passes | second whole run, without the ECO, sign-off |
+| cells | planned 145,000 (the estimate of 49,000 instances corrected to the frozen RTL at 2 slices); bar 290,000 | 121,007 synthesized, 110,744 logic cells; 127,471 placed | second whole run, without the ECO, sign-off |
+| detailed routing memory | (no target; the machine has 47 GB) | peak 39,927 MB at 12 threads; the stopped ECO router peaked at 43,251 MB | second whole run |
 
-What is closed: the function (the bench's twelve runs pass against the bit-exact model, including
-each reset alone, together and at its minimum length, across the crossings' handshakes and from a
-random start; the table of reset cases in the plan's Tests chapter lists one case covered only in
-part), the pixel rate, mutants (the one survivor of the current draw is rejected by the history-level
-proof, a unit test) and coverage, setup in both modes at every corner, and on the whole run's routed
-block sign-off's size, rtl, structure, equiv, crossings, gatesim (24 of 24), placement, grid, macros,
-routing, power, ir, drc, lvs, corners, parasitics, constrained, exceptions, sdc and goals checks,
-and the project's twelve own checks (scan, reset, lane window, clock report, SLVT share and outline,
-each beside the case that must make it fail).
+What is closed: the function (the bench's twelve runs pass against the bit-exact model, including each
+reset alone, together and at its minimum length, across the crossings' handshakes and from a random
+start; the table of reset cases in the plan's Tests chapter lists one case covered only in part), the
+pixel rate, mutants (the one survivor of the current draw is rejected by the history-level proof, a
+unit test) and coverage, and on the second whole run's routed block without the ECO every sign-off
+check (27 passed, with lock, frozen, antenna, rebuilt, levels, faults and record not applicable) and
+the project's twelve own checks (scan, reset, lane window, clock report, SLVT share and outline, each
+beside the case that must make it fail).
 
 Setup was the one miss of release 1.0 (-48.8 ps in the loop core's rate-control arithmetic, 37
 cells from `p_residual` to `ring_state`). Four physical attempts missed it; the fifth is in the RTL
@@ -61,39 +64,41 @@ group can lead to beside the size compares and only chooses among them, and work
 need moves to N or L2. The room for it came from the history levels, whose 96 copies of three
 bit-length counts had been a third of the block's standard-cell area and are now thermometers
 encoded once (proved equal to the release's by `tests/unit/loop/level_proof.sh`). The flow repairs
-setup to 60 ps at placement and 40 ps after the tree and at global route. In the whole run of the
-retime the loop stages place at L1 +53.4 ps and L2 +57.7 ps, 6.6 and 2.3 ps short of the 60 ps
-aim, because the placement repair ends on the lane outputs, whose budgets only hold once the tree
-exists; global route closes at +40.0 ps, and sign-off reads +12.4 ps.
+setup to 60 ps at placement and 40 ps after the tree and at global route. In the second whole run
+the loop stages place at L1 +53.0 ps and L2 +58.0 ps, 7.0 and 2.0 ps short of the 60 ps aim,
+because the placement repair ends on the lane outputs, whose budgets only hold once the tree exists;
+they read +40.2 ps after the tree, global route closes at +40 ps, and sign-off of the routed block
+reads +8.1 ps, on a path from the front into N rather than in the loop stages.
 
-What is open: the three misses of the whole run of the retime, all on the routed block and none in
-the loop core (its record gives each path). A 123-load net in the line store routes as a resistive
-tree whose far loads see 107 ps of wire delay, where the placement estimate had read them under
-250 ps; the tree builder left one register on a lane-clock trunk net; and a crossing into a
-synchronizer between two trees under scan_clk reads 11 ps tighter after extraction than on the
-placement estimate, as the parameter registers did in the routed build before it (the flow now asks
-those for 15 ps more hold). The ECO stage `flow/eco_fix.tcl` (`make eco-fix`, between the
-threshold-voltage ECO and the final step) mends exactly these three kinds of miss on the routed
-database; its one trial was stopped in its router, and no run with it or with the three changes
-ahead of routing has been signed off. The three misses stand in `signoff/pending` with their
-figures and causes. The record check compares later runs with `runs/signoff.csv`,
-which the whole run of the retime rewrote (it had nothing to compare in the run that wrote
-it). The SRAM macros have abstract, typical-only models, so every figure that rests on them
-(their timing, their power in the drop analysis, their pins and blockages) is an estimate.
+What is open: a whole run from a clean checkout that ends in SIGNOFF PASS, and with it release 1.1.
+The sign-off above is of a copy of the second whole run's build in which the threshold-voltage ECO's
+database stood in for the ECO stage, which the run had not finished; it is not a run from a clean
+checkout, and `signoff run --release` on it is a trial only (it printed SIGNOFF PASS, 29 passed, lock
+and record among them). The ECO stage `flow/eco_fix.tcl` (`make eco-fix`, between the
+threshold-voltage ECO and the final step) now mends only what sign-off would fail (slew over 318 ps,
+register clock pins over the clock-slew limit, hold under 1 ps) and found nothing on that run's
+database; a whole run with it has not been made. The loop stages place 7.0 and 2.0 ps short of their
+60 ps aim. The record check compares later runs with `runs/signoff.csv`, which the whole run of
+`9c0bec8` wrote (the second whole run wrote none, since it did not end). The SRAM macros have
+abstract, typical-only models, so every figure that rests on them (their timing, their power in the
+drop analysis, their pins and blockages) is an estimate.
 
-CI passed in 1,381 s (23 minutes) on a clean clone of `1c86343` with an empty home folder, at three
-threads beside a flow run on the same machine, over the aim of 20 minutes; it took 1,234 s at
-`8fac1de`.
-The whole run of the retime took 3 h 16 min (06:28:48 to 09:44:23 UTC) on this machine's 15 cores
-at 12 threads, stage by stage in its record; the whole run of release 1.0 took 4 h 43 min. Detailed
-routing stops after eight iterations; it ended with no marker in 1 h 16 and peaked at 39,898 MB
-(the router runs in a process of its own on jemalloc, `runs/2026-12-25-router-memory.rst`), which
-left about 7 GB of the machine's 47 GB free. The hand-off views (`make handoff`) were written again from the
-whole run of the retime's final database, although that run is not signed off; their clock-tree
-arcs are compared with the clock report in its record.
-Two runs of the views on pass 3's database were byte-identical (`runs/2026-12-24-handoff-views.rst`).
-One bench run (`test=mpp`) uses an 83 MHz lane clock, below the specified 625 MHz, to make words
-wait in the word buffers.
+CI passed in 838 s (14 minutes) on a clean clone of `abafefb` with an empty home folder, alone on
+the machine, with the flow's chain and the function checks run as two makes side by side; with one
+`make -j 2` it had taken 1,234 s alone on a clean clone of `7a03693`, over the aim of 20 minutes.
+The second whole run was stopped at 3 h 46 min (12:27:11 to 16:13:21 UTC) on this machine's 15 cores
+at 12 threads, 70 minutes of it in the ECO stage; its stages up to the threshold-voltage ECO took
+2 h 31 min, and the final step, sign-off and own checks of the copy 49 minutes, so a whole run whose
+ECO stage finds nothing takes about 3 h 25 min. Detailed routing stops after eight iterations; it ended
+with no marker in 1 h 17 and peaked at 39,927 MB (the router runs in a process of its own on jemalloc,
+`runs/2026-12-25-router-memory.rst`), which left about 7 GB of the machine's 47 GB free. The hand-off
+views (`make handoff`) were last written from the whole run of `9c0bec8`, which is not signed off;
+`make clock-arcs` (part of `make handoff`) puts the models' clock-tree arcs beside the sinks'
+arrivals, and on that run the undriven arrivals equal the arcs, so the clock report's gaps of 32.0
+(core_clk), 11.4 (lane_clk) and 17.7 ps (ring_clk) at the latest sink are the constraints' port
+drivers, which the models leave out. Two runs of the views on pass 3's database were byte-identical
+(`runs/2026-12-24-handoff-views.rst`). One bench run (`test=mpp`) uses an 83 MHz lane clock, below the
+specified 625 MHz, to make words wait in the word buffers.
 
 ## Release
 
@@ -103,10 +108,13 @@ is **not signed off**: its whole run's verdict was SIGNOFF FAIL on setup (-48.8 
 `make handoff` builds the hand-off views and the per-lane skew report from the final database
 (`build/handoff/`).
 
-No release 1.1 is named. The whole run of the retime closed setup but failed sign-off on the three
-misses above, so `--release` was not run on it either. Since that run the flow has changed in four
-places, none of them yet in a whole run: the ECO stage, the fanout limit at placement, the registers
-moved off trunk nets after the tree, and the synchronizers' extra hold before routing.
+No release 1.1 is named. The whole run of `9c0bec8` failed sign-off on three misses, and the second
+whole run, of `b04617d`, was stopped in its ECO stage. That run's routed block without the ECO passes
+sign-off and every own check, but in a copy of the build, not in one run from a clean checkout, so it
+is not signed off as a release; `signoff run signoff/dsc_encoder.toml --release` was run on it as a
+trial and printed "SIGNOFF PASS dsc_encoder: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults". The next whole run from a clean checkout of the current commit is the release
+candidate.
 
 ## Tools
 
@@ -122,8 +130,8 @@ memory and swap, and `make` stops ahead of it with that message when less is fre
 |---|---|
 | `make ci` | the test command: regenerates the cases and compares, model checks, unit benches and the history-level proof (also on a faulty copy), the loop core's restart assertion on a faulty copy, the reset simulation, the bench and mutants under `signoff`, the flow through global placement with its checks, and early sign-off |
 | `make bench` | `signoff run signoff/dsc_encoder.toml --only lock,design,bench` |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco-vt`, `make eco-fix`, `make finish` | the flow to GDS, each stage redone only when its inputs change; `eco-vt` swaps threshold voltages on the routed database for slew, hold and setup; `eco-fix` mends what is left over the slew and clock-slew limits and under 3 ps of hold with new buffers and moved clock pins, and routes the changed nets again (no router when nothing is left) |
-| `make` (`make handoff`) | the flow to GDS, then the hand-off views in `build/handoff/`: Liberty timing models at SS, TT and FF (written with the ports undriven), the abstract LEF, the resolved SDC of each mode, and the GDS, netlist and SPEF |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco-vt`, `make eco-fix`, `make finish` | the flow to GDS, each stage redone only when its inputs change; `eco-vt` swaps threshold voltages on the routed database for slew, hold and setup; `eco-fix` mends what sign-off would fail (slew over 318 ps, register clock pins over the clock-slew limit, hold under 1 ps) with new buffers and moved clock pins, and routes the changed nets again (no router when nothing is left) |
+| `make` (`make handoff`) | the flow to GDS, then the hand-off views in `build/handoff/`: Liberty timing models at SS, TT and FF (written with the ports undriven), the abstract LEF, the resolved SDC of each mode, the GDS, netlist and SPEF, the per-lane skew report at SS and FF, and the models' clock-tree arcs beside the sinks' arrivals (`make clock-arcs`) |
 | `make signoff` | the flow to GDS, `signoff run signoff/dsc_encoder.toml` (every check), then `make own-checks` |
 | `make own-checks` | the project's own checks on the final database, each beside a case that must fail: scan shift simulation, reset simulation, lane skew, clock report, SLVT share, outline |
 | `make cases` | writes the test cases in `tests/cases/` from the reference model |
