@@ -179,21 +179,24 @@ The hand-off models' clock-tree arcs
 ``make clock-arcs`` (``scripts/clock_arcs.tcl``, now the last step of ``make handoff``) reads a final
 database at one corner, once with the constraints' port drivers as the clock report has them and
 once with the ports undriven as the models are written, and puts the sinks' arrivals beside the
-models' ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. On the whole run of ``9c0bec8`` at
-SS (its hand-off folder; FF was not run):
+models' ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. ``make clock-arcs`` from a checkout
+of ``a36dee8`` on the whole run of ``9c0bec8`` (its final database, SPEF and hand-off models):
 
-==========  ======  ======================  ======================  =====================
-clock       sinks   driven, early / late    undriven, early / late  model min / max
-==========  ======  ======================  ======================  =====================
-core_clk    11,936  238.0 / 293.6 ps        206.5 / 261.6 ps        206.5 / 261.6 ps
-lane_clk    471     145.2 / 207.3 ps        134.0 / 195.9 ps        134.0 / 195.9 ps
-ring_clk    394     94.7 / 154.3 ps         77.3 / 136.6 ps         77.3 / 136.6 ps
-==========  ======  ======================  ======================  =====================
+======  ==========  ======  ======================  ======================  =====================
+corner  clock       sinks   driven, early / late    undriven, early / late  model min / max
+======  ==========  ======  ======================  ======================  =====================
+SS      core_clk    11,936  238.0 / 293.6 ps        206.5 / 261.6 ps        206.5 / 261.6 ps
+SS      lane_clk    471     145.2 / 207.3 ps        134.0 / 195.9 ps        134.0 / 195.9 ps
+SS      ring_clk    394     94.7 / 154.3 ps         77.3 / 136.6 ps         77.3 / 136.6 ps
+FF      core_clk    11,936  154.3 / 197.2 ps        143.1 / 185.8 ps        143.1 / 185.8 ps
+FF      lane_clk    471     95.4 / 141.8 ps         90.9 / 137.3 ps         90.9 / 137.3 ps
+FF      ring_clk    394     56.1 / 98.0 ps          49.7 / 91.5 ps          49.7 / 91.5 ps
+======  ==========  ======  ======================  ======================  =====================
 
-The undriven arrivals equal the arcs, so each gap between the clock report and the model (32.0 ps on
-core_clk, 11.4 ps on lane_clk, 17.7 ps on ring_clk at the latest sink) is the BUFx4 that the
-constraints put at the clock port. lane_clk's latest sink is the read clock of slice 0's first rate
-RAM. This run wrote no hand-off views.
+At both corners the undriven arrivals equal the arcs, so each gap between the clock report and the
+model at the latest sink is the BUFx4 that the constraints put at the clock port: 32.0 ps on core_clk,
+11.4 ps on lane_clk and 17.7 ps on ring_clk at SS, and 11.4, 4.5 and 6.5 ps at FF. lane_clk's latest
+sink is the read clock of slice 0's first rate RAM. This run wrote no hand-off views.
 
 What was not run
 ----------------

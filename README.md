@@ -94,9 +94,9 @@ with no marker in 1 h 17 and peaked at 39,927 MB (the router runs in a process o
 `runs/2026-12-25-router-memory.rst`), which left about 7 GB of the machine's 47 GB free. The hand-off
 views (`make handoff`) were last written from the whole run of `9c0bec8`, which is not signed off;
 `make clock-arcs` (part of `make handoff`) puts the models' clock-tree arcs beside the sinks'
-arrivals, and on that run the undriven arrivals equal the arcs, so the clock report's gaps of 32.0
-(core_clk), 11.4 (lane_clk) and 17.7 ps (ring_clk) at the latest sink are the constraints' port
-drivers, which the models leave out. Two runs of the views on pass 3's database were byte-identical
+arrivals, and on that run the undriven arrivals equal the arcs at SS and FF, so the clock report's gaps
+of 32.0 (core_clk), 11.4 (lane_clk) and 17.7 ps (ring_clk) at the latest sink at SS are the
+constraints' port drivers, which the models leave out. Two runs of the views on pass 3's database were byte-identical
 (`runs/2026-12-24-handoff-views.rst`). One bench run (`test=mpp`) uses an 83 MHz lane clock, below the
 specified 625 MHz, to make words wait in the word buffers.
 
