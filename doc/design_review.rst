@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had taken no part in it and were given
-only the requirements and the plan. They worked concrete cases through it and reported the faults
+The plan was reviewed before design work, in review passes that had no part in writing it and were
+given only the requirements and the plan. They worked concrete cases through it and reported the faults
 they could show, each with its failing case. A second round of cases (C1 to C5) was found later by
 reading the plan and the requirements. A third round (L1 to L4) reviewed the change to the loop
 core made after the first loop estimate, with the requirements and the plan only. A fourth round
@@ -276,7 +276,7 @@ that covers it. Bench runs are named as in ``design.json``; ``flow`` runs are re
      - note
      - Kept, since below a model size of 64 every band clamps to 0 and neither QP nor the stream
        depends on the fullness; the comment saying so is in the rate control.
-     - the reviewer's loop runs at model sizes 0 and 2 matched the model's stream bit for bit;
+     - the review's loop runs at model sizes 0 and 2 matched the model's stream bit for bit;
        not in the project's unit tests
    * - V4
      - Header comments of the loop core and the rate control still describe the old boundary.
@@ -299,7 +299,7 @@ that covers it. Bench runs are named as in ``design.json``; ``flow`` runs are re
        ``tests/unit/loop/restart_fault.sh``, in ``make ci``), and in the bench's six reset runs on
        a copy of the front that keeps its group count through a clear; bench ``core_reset``,
        ``resets`` and ``reset_lanes``; loop unit tests ``small_flush`` and ``small_reset``; the
-       reviewer's differential runs with 58,655 flushes and resets
+       review's differential runs with 58,655 flushes and resets
    * - V6
      - The start-of-slice quantizer terms are decoded from the active set itself, so the loop
        core now tolerates a later parameter change than the release, whose registered decode lagged
@@ -307,7 +307,7 @@ that covers it. Bench runs are named as in ``design.json``; ``flow`` runs are re
        front leaves at least nine cycles between a copy and the first group.
      - note
      - None needed.
-     - bench ``commit`` and ``reset_commit``; the reviewer's differential runs with the set applied
+     - bench ``commit`` and ``reset_commit``; the review's differential runs with the set applied
        one and two edges before the first group
    * - V7
      - The history levels, the threshold compares, the fullness bounds and the candidate limits
@@ -317,7 +317,7 @@ that covers it. Bench runs are named as in ``design.json``; ``flow`` runs are re
        control by miters of each output with its registers transparent, ``qp_next`` in P mode in
        two halves that meet at the stage register.
      - ``tests/unit/loop/level_proof.sh`` in ``make unit``, and on the bench's surviving mutant in
-       ``make ci``; the reviewer's proofs, each seen to fail on a broken copy; 9.3 million groups of
+       ``make ci``; the review's proofs, each seen to fail on a broken copy; 9.3 million groups of
        differential simulation with random and non-monotone parameter sets, 0 mismatches
    * - V8
      - The L1/L2 register no longer needs the quantizer terms of the state, since an empty slot

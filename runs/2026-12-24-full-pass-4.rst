@@ -5,7 +5,7 @@ Run: ``make place NUM_CORES=8`` and then ``make finish NUM_CORES=12`` from synth
 ``d560136`` and the flow of ``010c6f6`` (the Makefile of ``8806f68``, whose changes reach no stage).
 It is the first pass with the new power grid, the matched scan_clk chains, the clock rule on the
 trunk only, the shift-mode hold repair and the test and scan port buffers. It was started to close
-full pass 3's misses class by class, and it did not reach sign-off within the session.
+full pass 3's misses class by class, and it was stopped before sign-off.
 
 What changed from full pass 3
 -----------------------------
