@@ -47,7 +47,10 @@ that covers it. Bench runs are named as in ``design.json``; ``flow`` runs are re
        FF, and the loop core no longer holds the block's worst path; the loop stages read L1
        +53.4 ps and L2 +57.7 ps at placement (6.6 and 2.3 ps short of the 60 ps aim, since the
        placement repair stops on the lane outputs) and +40.0 ps at global route. That run failed
-       sign-off on three misses outside the loop core (that record)
+       sign-off on three misses outside the loop core (that record). The release 1.1 run
+       (``948e8de``, make signoff from a clean checkout, record of release 1.1) signs it off:
+       setup +8.1 ps at SS in func, +18.0 at TT and +15.9 at FF; the loop stages read L1
+       +53.0 ps and L2 +58.0 ps at placement and +40.2 ps in both after the tree
    * - R3
      - The history update of group n (three dependent rounds of 32 compares) is needed by group
        n+1 after a reconstruction that already fills both cycles.
@@ -139,7 +142,9 @@ that covers it. Bench runs are named as in ``design.json``; ``flow`` runs are re
        pass 6). The whole run, tree built again from its own placement: core_clk 254.9 to 320.2
        ps in func and 272.3 to 337.5 ps in shift, 65.3 ps of skew; lane_clk 25.1 ps, at most
        308.1 ps; ``make slvt`` 12.9%; sign-off's clocks check passes, clock slew 44.5 ps at TT
-       (record whole run).
+       (record whole run). The release 1.1 run: core_clk 247.9 to 298.4 ps in func and 269.3 to
+       319.9 ps in shift, 50.6 ps of skew; lane_clk 19.5 ps, at most 295.4 ps; sign-off's clocks
+       check passes, clock slew 26.6 ps at TT (record of release 1.1).
    * - R14
      - Every macro input needs 55 ps of hold at FF, and the stock tree clocks macros early.
      - moderate
@@ -173,7 +178,10 @@ that covers it. Bench runs are named as in ``design.json``; ``flow`` runs are re
        pass 6 passes hold in shift at SS, TT and FF (worst +3.0 ps at FF) and in func (record
        pass 6). The whole run, whose clock-tree stage also repairs hold against the tester's
        budgets, passes hold in shift at +23.2, +12.6 and +1.6 ps (SS, TT, FF) and sign-off's
-       clocks check (record whole run)
+       clocks check (record whole run). The release 1.1 run, with 15 ps more hold asked of the
+       synchronizers' first stages and the parameter registers at the pre-route repair, passes
+       hold in shift at +16.2, +9.2 and +2.5 ps and 16 of 16 chains in ``make scan-sim``
+       (record of release 1.1)
    * - R16
      - "One more group after ready falls" contradicts valid/ready.
      - moderate
@@ -337,4 +345,5 @@ that covers it. Bench runs are named as in ``design.json``; ``flow`` runs are re
        pass 4); sign-off's ir check on full pass 5's routed block passes: VDD 13.4 mV (2.13%),
        VSS 18.1 mV (2.87%) against 3%, and its drc check finds no M6.W.2 (record full pass 5);
        the whole run passes both again: VDD 13.5 mV (2.14%), VSS 18.1 mV (2.87%) (record whole
-       run)
+       run), and so does the release 1.1 run: VDD 11.4 mV (1.80%), VSS 17.5 mV (2.77%) (record
+       of release 1.1)

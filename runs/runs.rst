@@ -296,3 +296,15 @@ file.
      - pass (0 router markers)
      - 16,615.2 (sign-off of the copy)
      - 2026-12-26-whole-run-2.rst
+   * - 2026-12-26
+     - release 1.1 run (``make signoff`` from a clean checkout), then ``--release`` and ``make
+       handoff`` on its build
+     - 948e8de
+     - sign-off PASS (28 passed), own checks (12 of 12 pass), ``--release`` PASS (29 passed)
+     - +8.1 (sign-off; TT +18.0, FF +15.9)
+     - 0.0 (sign-off, setup)
+     - +2.5 (sign-off, FF, func and shift)
+     - 0
+     - pass (0 router markers)
+     - 16,615.2 (sign-off)
+     - 2026-12-26-release-1.1.rst
