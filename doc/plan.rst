@@ -95,7 +95,7 @@ decoded into quantizer terms in L2 beside the size compares, and the compares on
 them, so no decode follows the choice. A candidate is the stepped QP held to its range's limits,
 and the compares with the limits of all fifteen ranges are made from QP and the parameters, so
 that a range count only selects. The ICH update would be a third
-loop. We break it by working out in N, for each entry of the history as it stood one group back
+loop. It is broken by working out in N, for each entry of the history as it stood one group back
 and each pixel, the least quantization level at which they match, so that L1 only compares that
 level with the group's own and checks the three newest reconstructions in full. The level is formed
 as a thermometer of the levels at which each component fails, ORed over the three components and
@@ -285,16 +285,16 @@ Power grid
 The grid (``flow/pdn.tcl``) is built so that each layer hands its current to the next one up
 through a via array at every crossing, with no stacked via across a layer that has no strap:
 
-=====  =========  =============  ======================================================
-layer  direction  width, pitch   role
-=====  =========  =============  ======================================================
-M1 M2  rails      18 nm, 0.54    cell rails, tapped by stacks up to M5
-M5     vertical   0.12, 5.4      over the cells; 0.12 every 1.08 um over each SRAM
-M6     horizontal 0.288, 5.4     over the cells; every 2.7 um over each SRAM
-M7     vertical   0.544, 5.4     joins M6 to M8 (signals use under 1% of M7)
-M8     horizontal 1.8, 8         supply only
-M9     vertical   1.8, 8         supply only, the block's pins, one strap under each bump
-=====  =========  =============  ======================================================
+=====  ==========  =============  ======================================================
+layer  direction   width, pitch   role
+=====  ==========  =============  ======================================================
+M1 M2  rails       18 nm, 0.54    cell rails, tapped by stacks up to M5
+M5     vertical    0.12, 5.4      over the cells; 0.12 every 1.08 um over each SRAM
+M6     horizontal  0.288, 5.4     over the cells; every 2.7 um over each SRAM
+M7     vertical    0.544, 5.4     joins M6 to M8 (signals use under 1% of M7)
+M8     horizontal  1.8, 8         supply only
+M9     vertical    1.8, 8         supply only, the block's pins, one strap under each bump
+=====  ==========  =============  ======================================================
 
 Pitches are for each rail, in um. The chip's bumps are on a 40 um grid for each rail, with each
 VSS bump in the middle of a square of VDD bumps (doc/integration.rst, Supply), and sign-off's drop
@@ -391,7 +391,7 @@ Cell count
 
 The specification's estimate is 49,000 instances. Its planned size is corrected to 145,000 cells,
 the frozen RTL's synthesized count at 2 slices (145,120 at ``e627183``), and the locked ``cells``
-bar of 290,000 is twice that. We count the standard cells of the synthesized netlist.
+bar of 290,000 is twice that. The count is of the standard cells of the synthesized netlist.
 
 The first synthesis (``runs/2026-12-23-first-synthesis.rst``) gave 96,043 cells, twice the
 estimate already, because the loop core is pipelined and C-slow (two copies of its history and

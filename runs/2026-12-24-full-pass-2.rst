@@ -37,17 +37,17 @@ pass.
 Route 2: clock rule at each layer's own width
 ---------------------------------------------
 
-=========  =======  ==========  ====================================================
-iteration  time     markers     of which
-=========  =======  ==========  ====================================================
-0          38 min   71,764      no Rect Only; eolKeepOut 20,430 on M2, Recheck 8,585 on M2
-1          57 min   11,552      eolKeepOut 4,242 on M2; metal spacing 1,490 on M2, 1,990 on M3
+=========  =======  ==============  ====================================================
+iteration  time     markers         of which
+=========  =======  ==============  ====================================================
+0          38 min   71,764          no Rect Only; eolKeepOut 20,430 on M2, Recheck 8,585 on M2
+1          57 min   11,552          eolKeepOut 4,242 on M2; metal spacing 1,490 on M2, 1,990 on M3
 2          45 min   9,476
 3          about    683
            40 min
 4 to 7     2 min    96, 72, 71, 71
            each
-=========  =======  ==========  ====================================================
+=========  =======  ==============  ====================================================
 
 With 71 markers left, the router went on to its "stubborn tiles" iterations. Twelve minutes into
 the eighth of those, 3 h 31 min after it started, the kernel's out-of-memory killer ended it. The

@@ -39,17 +39,17 @@ report, and sign-off's layer and via resistances), one rail at a time and with t
 the top down set to no resistance in turn. The plan's power grid section gives the budget by
 level. Worst drop on VDD:
 
-=====================================================  ==========  ==========
-grid                                                   VDD         VSS
-=====================================================  ==========  ==========
-full pass 3's grid (sign-off read 106 mV, 86.7 mV)     92.8 mV    not run
-M7 straps, M8 and M9 every 10 um, SRAM grid, 1 um halo 35.2 mV     22.7 mV
-as above, no halo                                      35.3 mV    not run
-M8 and M9 every 8 um, M7 every 5.4 um, checkerboard     9.5 mV     15.8 mV
-as above, bump rows 10 um lower                        10.0 mV     17.2 mV
-=====================================================  ==========  ==========
+======================================================  ==========  ==========
+grid                                                    VDD         VSS
+======================================================  ==========  ==========
+full pass 3's grid (sign-off read 106 mV, 86.7 mV)      92.8 mV     not run
+M7 straps, M8 and M9 every 10 um, SRAM grid, 1 um halo  35.2 mV     22.7 mV
+as above, no halo                                       35.3 mV     not run
+M8 and M9 every 8 um, M7 every 5.4 um, checkerboard     9.5 mV      15.8 mV
+as above, bump rows 10 um lower                         10.0 mV     17.2 mV
+======================================================  ==========  ==========
 
-pdngen dropped the middle strap of every band when we asked for bands of three 1.8 um straps of
+pdngen dropped the middle strap of every band when the grid asked for bands of three 1.8 um straps of
 one rail 2.9 um apart, so the top layers carry single straps at a finer pitch. Sign-off's ir check
 could not judge the placed database (``extraction found no routed net``), so its own figure waits
 for the routed block. The kit's KLayout deck on a GDS of the floorplan's grid layers (M4 to M9)

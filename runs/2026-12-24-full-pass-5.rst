@@ -41,15 +41,15 @@ final report, GDS   8 min     the flow's drop estimate 18.1 mV on VDD and 17.4 m
 
 Detailed routing at 12 threads, markers after each iteration (the router's own lines):
 
-=========  =======  ========  ============
-iteration  time     markers   peak memory
-=========  =======  ========  ============
-0          25 min   49,889    45,260 MB
-1          34 min   6,714     47,693 MB
+=========  =======  =========  ============
+iteration  time     markers    peak memory
+=========  =======  =========  ============
+0          25 min   49,889     45,260 MB
+1          34 min   6,714      47,693 MB
 2          23 min   4,756
 3          12 min   94
 4 to 6     4 min    11, 11, 0
-=========  =======  ========  ============
+=========  =======  =========  ============
 
 The leaf wires at the default rule cut the first iteration's markers from 72,495 (full pass 3) to
 49,889 and the run from 2 h 37 to 1 h 44. The stage's own ``Peak memory`` line reads 48,837,480 KB

@@ -1,8 +1,8 @@
 Hand-off views of full pass 3
 =============================
 
-We wrote the hand-off views again from full pass 3's routed database (flow of commit ``12605f0``)
-with ``make handoff`` and timed the models against the flat block. Two faults came up in the Liberty
+The hand-off views were written again from full pass 3's routed database (flow of commit ``12605f0``)
+with ``make handoff``, and the models were timed against the flat block. Two faults came up in the Liberty
 models. Their clock-tree arcs read below the clock report, and the forwarded clocks' arcs changed from
 run to run. The first was a difference of definition and needed no change. The second was a fault of
 the model writer and is worked around in ``scripts/handoff_views.tcl``. ``make lane-skew`` now also
@@ -84,8 +84,8 @@ and the SDC views at most in the order of those derate lines.
 The models against the flat block
 ---------------------------------
 
-We read each model as the only cell of a small top (``u_block`` in ``dsc_encoder_top``, ports
-connected one to one) and timed it in OpenSTA, and timed the flat block in OpenROAD on full pass 3's
+Each model was read as the only cell of a small top (``u_block`` in ``dsc_encoder_top``, ports
+connected one to one) and timed in OpenSTA, and the flat block was timed in OpenROAD on full pass 3's
 routed database and parasitics. Both runs read the same constraints, those of the func mode with
 its drivers, loads, clocks, case analysis and port budgets, except that each budget counts from the
 clock edge at the port, since the top can't refer to a register inside the model. No derate was set,

@@ -1,8 +1,8 @@
 Loop stages: where the time goes, and a retime of the size-to-QP stage
 ======================================================================
 
-The whole run missed setup only in the loop core, by 48.8 ps at SS. Before changing the loop we
-measured both of its stages on that run's databases with ``scripts/loop_stages.tcl``. It reads one
+The whole run missed setup only in the loop core, by 48.8 ps at SS. Before the loop was changed,
+both of its stages were measured on that run's databases with ``scripts/loop_stages.tcl``. It reads one
 corner in func with the block's own constraints (OCV derates, 30 ps of uncertainty, scan flops and
 gates in), and splits the loop at its register boundary. L1 runs from the ring state and the N
 registers into the L1/L2 registers (``p_*``, the state that passes L1, which synthesis names
@@ -18,23 +18,23 @@ Worst setup slack of each register group within 60 ps of zero, in ps. "Routed" i
 database with sign-off's SS parasitics and propagated clocks; "placed" is ``3_place.odb`` with
 placement estimates and ideal clocks.
 
-=====  ===================================  ========  ========
-stage  register group                        routed    placed
-=====  ===================================  ========  ========
-L1     ``p_residual``                        -5.8      -1.9
-L1     ``u_rate_control.p_below_q``          -3.8      +2.6
-L1     ``p_rec``                             +0.1      +2.0
-L1     ``p_ich_index``                       +3.6      +6.9
-L1     ``u_rate_control.mpp_below_q``        +8.0      +12.6
-L1     ``u_rate_control.ich_below_q``        +10.0     -2.0
-L1     ``p_ich_possible``                    +12.1     +5.6
-L1     ``p_mpp_size``                        +16.5     +26.5
-L1     ``u_rate_control.p_positive_bound_q`` +17.3     +20.7
-L2     ``ring_state``                        -48.8     -34.3
-L2     ``ql`` (state bits)                   -34.6     -0.5
-L2     ``recon`` (state bits)                -19.9     +10.1
-L2     ``n_level``                           -4.9      +4.8
-=====  ===================================  ========  ========
+=====  =====================================  ========  ========
+stage  register group                         routed    placed
+=====  =====================================  ========  ========
+L1     ``p_residual``                         -5.8      -1.9
+L1     ``u_rate_control.p_below_q``           -3.8      +2.6
+L1     ``p_rec``                              +0.1      +2.0
+L1     ``p_ich_index``                        +3.6      +6.9
+L1     ``u_rate_control.mpp_below_q``         +8.0      +12.6
+L1     ``u_rate_control.ich_below_q``         +10.0     -2.0
+L1     ``p_ich_possible``                     +12.1     +5.6
+L1     ``p_mpp_size``                         +16.5     +26.5
+L1     ``u_rate_control.p_positive_bound_q``  +17.3     +20.7
+L2     ``ring_state``                         -48.8     -34.3
+L2     ``ql`` (state bits)                    -34.6     -0.5
+L2     ``recon`` (state bits)                 -19.9     +10.1
+L2     ``n_level``                            -4.9      +4.8
+=====  =====================================  ========  ========
 
 So L1 has no room either: nine of its groups are within 30 ps of zero at placement, and the loop is
 tight as a whole, not only in L2. L1 failed at 9 endpoints and L2 at 189 on the routed block.
@@ -44,9 +44,9 @@ terms of the next QP), grouped by what its cells do. The flat netlist names no c
 the groups follow the cell order and the one named net at the end (``started[370]``, the
 start-of-slice select):
 
-===========================================================  =====  ==========  ========
+============================================================  =====  ==========  ========
 step                                                          cells  arrives at  takes
-===========================================================  =====  ==========  ========
+============================================================  =====  ==========  ========
 launch clock and clock-to-Q (SDFHx4, SLVT)                    1      328.8       47.2
 fan-out of the residual bit                                   2      374.8       46.0
 leading-sign count (fold XOR, nibble flags, boundary, count)  8      622.6       247.8
@@ -56,7 +56,7 @@ bound compare (three MAJ in a ripple, OR)                     5      1,122.0    
 mode and QP select (NAND, AND, AOI221 into 14.9 fF)           5      1,305.0     182.9
 fan-out of the new QP                                         2      1,400.2     95.2
 decode of the new QP and the start-of-slice select            4      1,504.5     104.3
-===========================================================  =====  ==========  ========
+============================================================  =====  ==========  ========
 
 The capture leaf is at 242.4 ps after the launch leaf's 281.6 ps, and reconvergence gives back
 26.6 ps, so 39 ps of skew stands against the path. The AOI221x1 that picks the QP drives 14.9 fF

@@ -71,14 +71,14 @@ The timing ECO on the routed database
 threads, with a setup margin of 15 ps and buffering allowed. Its own lines, on parasitics that it
 extracted itself:
 
-=================================  ==========  ==========  ===========
-point                              setup (ps)  hold (ps)   TNS (ps)
-=================================  ==========  ==========  ===========
-func, before                       -79.6       -1.0        -7,133.6
-shift, before                      (a)         -21.3
-func, after repair, before routing -30.2       +10.0       -672.6
-shift, after repair                +1,195.6    +10.0       0
-=================================  ==========  ==========  ===========
+==================================  ==========  ==========  ===========
+point                               setup (ps)  hold (ps)   TNS (ps)
+==================================  ==========  ==========  ===========
+func, before                        -79.6       -1.0        -7,133.6
+shift, before                       (a)         -21.3
+func, after repair, before routing  -30.2       +10.0       -672.6
+shift, after repair                 +1,195.6    +10.0       0
+==================================  ==========  ==========  ===========
 
 The extraction read setup and TNS as sign-off did on the same database. Repair resized 258 cells
 (211 of them by threshold voltage) and swapped pins on 185; it could insert no buffer, since with
@@ -107,15 +107,15 @@ final report, GDS   9 min     the flow's drop estimate 18.8 mV on VDD, 18.0 mV o
 
 Detailed routing at 10 threads, markers after each iteration (the router's own lines):
 
-=========  =======  ========  ============
-iteration  time     markers   peak memory
-=========  =======  ========  ============
-0          24 min   35,106    46,402 MB
-1          32 min   5,683     47,697 MB
+=========  =======  ==========  ============
+iteration  time     markers     peak memory
+=========  =======  ==========  ============
+0          24 min   35,106      46,402 MB
+1          32 min   5,683       47,697 MB
 2          22 min   4,100
 3          12 min   94
 4 to 7     2 min    5, 3, 3, 0
-=========  =======  ========  ============
+=========  =======  ==========  ============
 
 The stage's own ``Peak memory`` line reads 48,841,756 KB (46.6 GiB), the same as full pass 5's at 12
 threads, and a log of ``free`` every 30 s read 47.8 GB in use and 1.5 GB of swap at the most. Two

@@ -8,7 +8,7 @@ the worst ``ring_in_data`` hold at -22.5 ps. Sign-off reads a mean of 187.9 ps a
 +3.4 ps.
 
 Every figure below comes from the whole run's databases (flow of ``5a84b01``). They were read in
-OpenROAD runs of our own that load a database as the ECO does, with both corners, ORFS's
+OpenROAD runs of the project's own that load a database as the ECO does, with both corners, ORFS's
 ``load_design`` and the stage's written SDC. The final database was read with sign-off's parasitics
 (``parasitics/FF.spef``, the same file as its ``SS.spef``). The global-route database was read as
 the pre-route hook reads it, on placement estimates with M5 clock wires. After the change, the ECO

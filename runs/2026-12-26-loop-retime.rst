@@ -3,9 +3,9 @@ Loop retime with the new history levels, through global route
 
 The whole run missed setup in the loop core by 48.8 ps at SS, and the retime of the size-to-QP stage
 that closed it at global route (``221f7f6``) started at 57.08% utilization on the frozen outline, over
-the floorplan check's 56.5%. Looking for the area, we measured the fan-in cone of each loop-core
-register group in the synthesized netlist (standard-cell area of every cell between the group's D
-pins and the registers that feed them). The history levels (``n_level``) alone took 5,661 um2 of
+the floorplan check's 56.5%. To find the area, the fan-in cone of each loop-core
+register group in the synthesized netlist was measured (standard-cell area of every cell between the
+group's D pins and the registers that feed them). The history levels (``n_level``) alone took 5,661 um2 of
 the release's 16,787 um2 of standard cells, and 6,399 um2 in the retime's netlist: 96 copies of
 three bit-length counts and a largest-of-three, 26 cells deep on the worst path. Their depth also
 explains why ``n_level`` moved by hundreds of picoseconds between placements of near-identical
@@ -61,7 +61,7 @@ Margins
 -------
 
 The repairs aimed at 0 ps, so a placed or routed figure near zero says only that the repair stopped
-there. With the last version's placement we tried the margins asked for, each from the same database:
+there. With the last version's placement the margins asked for were tried, each from the same database:
 
 ======================================  ==================  ==================
 repair                                  margin 0            with margin

@@ -1,5 +1,5 @@
 Release 1.1: the whole run of ``948e8de``
-========================================
+=========================================
 
 Run: ``make signoff SIGNOFF_FLAGS=--record NUM_CORES=12`` in a fresh clone of ``948e8de`` whose
 ``build/`` was an empty folder and which had the locked limits beside it, started at 18:46:50 UTC,
@@ -53,7 +53,7 @@ threshold-voltage ECO  4.9 min     5 drivers of nets over 300 ps, 19 swaps; afte
 ECO stage              3.7 min     nothing to mend, no router (below)
 final step             8.3 min     fill, GDS, SPEF
 sign-off               32.0 min    SIGNOFF PASS, 28 passed
-own checks             28.4 min  12 of 12 passed
+own checks             28.4 min    12 of 12 passed
 =====================  ==========  =========================================================================
 
 Detailed routing reached no marker after its fifth iteration, where the second whole run's record
@@ -85,30 +85,31 @@ What the log showed
 Every check against the whole run of ``9c0bec8``
 -------------------------------------------------
 
-=====================================  ===============================  ===============================
-check (sign-off unless stated)         whole run of ``9c0bec8``         this run, ``948e8de``
-=====================================  ===============================  ===============================
-verdict                                FAIL (clocks, electrical, slack) **PASS** (28 passed)
-setup, func, SS / TT / FF              +12.4 / +21.5 / +19.7 ps         +8.1 / +18.0 / +15.9 ps
-setup, shift, SS / TT / FF             (not in its record)              +1,149.5 / +1,185.0 / +1,205.3 ps
-hold, func, SS / TT / FF               +5.1 / +13.1 / +1.7 ps           +4.7 / +13.0 / +2.5 ps
-hold, shift, SS / TT / FF              +10.2 / +6.4 / **-0.7** ps       +16.2 / +9.2 / +2.5 ps
-clock slew, TT (limit 60 ps)           **63.6 ps** at one pin           26.6 ps (``u_lane_tx.lane_data[32]``)
-signal slew (limit 320 ps)             **326.3 ps** at FF, 21 pins      300.9 ps (SS), 290.4 (TT), 300.6 (FF)
-capacitance (limit 23.04 fF)           (not in its record)              14.7 fF at most (FF)
-port skew, SS: core / lane / ring      (not in its record)              12.6 / 7.0 / 41.0 ps
-IR drop, VSS; VDD                      17.4 mV (2.76%); (not recorded)  17.5 mV (2.77%); 11.4 mV (1.80%)
-power at SS                            114.1 mW                         114.1 mW (macros 65.8, clock 13.8)
-placed cells; cell area                127,429; 16,597.6 um2            127,471; 16,615.2 um2
-utilisation                            (not recorded)                   54.7%
-wire length; vias                      845,145 um                       845,335 um; 1,441,831
-router markers; DRC                    0; pass                          0; pass (0 in judged rules, 99
-                                                                        of 494 windows)
-timed endpoints                        53,868                           53,872
-bench; gatesim; mutants                pass                             17 of 17; 24 of 24; pass (93.3%,
-                                                                        control 100%)
-own checks                             12 of 12                         12 of 12
-=====================================  ===============================  ===============================
+=====================================  ==================================  =================================
+check (sign-off unless stated)         whole run of ``9c0bec8``            this run, ``948e8de``
+=====================================  ==================================  =================================
+verdict                                FAIL (clocks, electrical, slack)    **PASS** (28 passed)
+setup, func, SS / TT / FF              +12.4 / +21.5 / +19.7 ps            +8.1 / +18.0 / +15.9 ps
+setup, shift, SS / TT / FF             (not in its record)                 +1,149.5 / +1,185.0 / +1,205.3 ps
+hold, func, SS / TT / FF               +5.1 / +13.1 / +1.7 ps              +4.7 / +13.0 / +2.5 ps
+hold, shift, SS / TT / FF              +10.2 / +6.4 / **-0.7** ps          +16.2 / +9.2 / +2.5 ps
+clock slew, TT (limit 60 ps)           **63.6 ps** at one pin              26.6 ps (``u_lane_tx.lane_data[32]``)
+signal slew (limit 320 ps)             **326.3 ps** at FF, 21 pins         300.9 ps (SS), 290.4 (TT), 300.6 (FF)
+capacitance (limit 23.04 fF)           (not in its record)                 14.7 fF at most (FF)
+port skew, SS: core / lane / ring      (not in its record)                 12.6 / 7.0 / 41.0 ps
+IR drop, VSS; VDD                      17.4 mV (2.76%); (not recorded)     17.5 mV (2.77%); 11.4 mV (1.80%)
+power at SS                            114.1 mW                            114.1 mW (macros 65.8, clock 13.8)
+placed cells; cell area                127,429; 16,597.6 um2               127,471; 16,615.2 um2
+utilisation                            (not recorded)                      54.7%
+wire length; vias                      845,145 um                          845,335 um; 1,441,831
+router markers; DRC                    0; pass                             0; pass (0 in judged rules, 99
+                                                                           of 494 windows)
+timed endpoints                        53,868                              53,872
+bench; gatesim; mutants                pass                                17 of 17; 24 of 24; pass (93.3%,
+                                                                           control 100%)
+own checks                             12 of 12                            12 of 12
+=====================================  ==================================  =================================
+
 
 The other checks passed: size, structure, placement, crossings, design, equiv, coverage (lines
 99.5%, branches 97.1%), grid, lvs, parasitics, corners, macros, power, constrained, exceptions, sdc,

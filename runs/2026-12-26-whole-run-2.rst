@@ -120,7 +120,7 @@ data within -22.3 to +6.9 ps of fclk at SS and -8.9 to +11.1 ps at FF, 16 of 16 
 =====================================  ===============================  ===============================
 check (sign-off unless stated)         whole run of ``9c0bec8``         this block without the ECO
 =====================================  ===============================  ===============================
-verdict                                FAIL (clocks, electrical, slack) **PASS**
+verdict                                FAIL: clocks, electrical, slack  **PASS**
 setup, func, SS / TT / FF              +12.4 / +21.5 / +19.7 ps         +8.1 / +18.0 / +15.9 ps
 hold, func, SS / TT / FF               +5.1 / +13.1 / +1.7 ps           +4.7 / +13.0 / +2.5 ps
 hold, shift, SS / TT / FF              +10.2 / +6.4 / **-0.7** ps       +16.2 / +9.2 / +2.5 ps
