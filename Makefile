@@ -48,7 +48,7 @@ ECO_FIX_INPUTS = $(FLOW_KEYS)/eco_vt.key flow/backend.mk flow/eco_fix.tcl flow/e
 	end_iteration=$(ECO_END_ITERATION)
 FINISH_INPUTS = $(FLOW_KEYS)/eco_fix.key flow/backend.mk flow/final_pre.tcl
 
-.PHONY: synth floorplan place cts grt route eco-vt eco-fix finish ci-flow flow-case-pin-side flow-clean FORCE
+.PHONY: synth floorplan place cts grt route eco-vt eco-fix finish ci-place ci-checks-func ci-checks-shift ci-checks-floorplan ci-flow flow-case-pin-side flow-clean FORCE
 
 synth: $(FLOW_BUILD)/synth.done
 floorplan: $(FLOW_BUILD)/floorplan.done
@@ -247,16 +247,21 @@ clock-arcs:
 # minutes: its checks read the constraints, macros, supplies, pins and chains, not the placement's
 # quality. Its 3_3_place_gp.odb is therefore not the one that make place leaves.
 FLOW_PLACED_GP = $(FLOW_RESULTS)/3_3_place_gp.odb
-ci-flow: $(FLOW_BUILD)/floorplan.done
+ci-place: $(FLOW_BUILD)/floorplan.done
 	. $(FLOW_BUILD)/core_size.env && $(ORFS) FLOW_DIE_AREA="$$FLOW_DIE_AREA" \
 		FLOW_CORE_AREA="$$FLOW_CORE_AREA" GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 \
 		do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# The three checks read the placed database and nothing else, so under make -j they run side by side
+ci-checks-func ci-checks-shift: ci-checks-%: ci-place
 	. $(FLOW_BUILD)/core_size.env && $(ORFS) FLOW_DIE_AREA="$$FLOW_DIE_AREA" FLOW_CORE_AREA="$$FLOW_CORE_AREA" \
-		run RUN_SCRIPT=flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_func CI_ODB=$(FLOW_PLACED_GP) CI_MODE=func
-	. $(FLOW_BUILD)/core_size.env && $(ORFS) FLOW_DIE_AREA="$$FLOW_DIE_AREA" FLOW_CORE_AREA="$$FLOW_CORE_AREA" \
-		run RUN_SCRIPT=flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_shift CI_ODB=$(FLOW_PLACED_GP) CI_MODE=shift
+		run RUN_SCRIPT=flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_$* CI_ODB=$(FLOW_PLACED_GP) CI_MODE=$*
+
+ci-checks-floorplan: ci-place
 	$(OPENROAD) -python -exit scripts/check_floorplan.py --floorplan $(FLOW_RESULTS)/2_1_floorplan.odb \
 		$(FLOW_PLACED_GP)
+
+ci-flow: ci-checks-func ci-checks-shift ci-checks-floorplan
 
 # The floorplan check must reject a copy with one lane pin on the wrong edge
 flow-case-pin-side: $(FLOW_BUILD)/floorplan.done
@@ -400,16 +405,19 @@ bench:
 function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function -j $(NUM_CORES)
 
-early: ci-flow
+early: ci-place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED_GP) --out build/signoff/early -j $(NUM_CORES)
 
-# The test command of the repository: the flow's chain (synthesis to early sign-off) and the function
-# checks run as two makes side by side. Under one make -j 2 the flow's chain got its first slot only
-# after the short targets, and CI took 1,234 s alone.
-CI_FLOW = early flow-case-pin-side
+# The test command of the repository: the flow's chain (synthesis, placement, then the flow's checks and
+# early sign-off side by side on the placed database, and the pin-side case) and the function checks run
+# as two makes side by side. Under one make -j 2 the flow's chain got its first slot only after the
+# short targets, and CI took 1,234 s alone. The function checks end before placement starts, so the
+# flow's chain places at CI_FLOW_CORES threads.
+CI_FLOW = ci-flow early flow-case-pin-side
+CI_FLOW_CORES = 12
 CI_FUNCTION = function check-cases model-test unit level-proof-fault restart-fault xcheck
 ci:
-	@$(MAKE) --no-print-directory $(CI_FLOW) & flow=$$!; \
+	@$(MAKE) --no-print-directory -j 4 NUM_CORES=$(CI_FLOW_CORES) $(CI_FLOW) & flow=$$!; \
 	status=0; $(MAKE) --no-print-directory $(CI_FUNCTION) || status=1; \
 	wait $$flow || status=1; \
 	if [ $$status -ne 0 ]; then echo "ci: failed"; exit 1; fi; \
