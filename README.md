@@ -84,9 +84,15 @@ What is open, and the weaknesses that are known:
 - The record check compares later runs with `runs/signoff.csv`, which the release 1.1 run wrote;
   a run that moves the main figures by more than 2% fails it until it is recorded again.
 
-CI passed in 838 s (14 minutes) on a clean clone of `abafefb` with an empty home folder, alone on
-the machine, with the flow's chain and the function checks run as two makes side by side; with one
-`make -j 2` it had taken 1,234 s alone on a clean clone of `7a03693`, over the aim of 20 minutes.
+CI (`.ci/run`, with an empty home folder, alone on the machine) passed in 1,461 s on a clean clone of
+`ade269f`, which is over the aim of 20 minutes. That commit runs the flow's checks and early sign-off
+side by side after placement, which took that part from 4.8 to 3.4 minutes, and places at 12 threads
+instead of 8, which gained nothing (7.0 against 7.3 minutes). In the same run synthesis took 10.4
+minutes and the function checks 10.1, each more than the run before, so the whole time did not fall.
+On a clean clone of `483182a`, with the checks one after another, CI had passed in 1,399 s
+(synthesis 9.5 minutes, placement 7.3). Earlier it passed in 838 s on a clean clone of `abafefb`, on
+a machine that also ran the whole run about a third faster. Synthesis and placement, one after the
+other, are now the longest part, and shortening them without dropping a check is open.
 The release 1.1 run took 4 h 23 min (18:46:50 to 23:10:13 UTC) on this machine's 15 cores at 12
 threads, of which detailed routing took 1 h 34 min (no marker after its fifth iteration; it may run
 up to eight) at a peak of 39,970 MB (the router runs in a process of its own on jemalloc,
@@ -113,8 +119,9 @@ in SIGNOFF PASS with every own check passing, after which `signoff run signoff/d
 --release` printed "SIGNOFF PASS dsc_encoder: 29 passed; not applicable: frozen, antenna, rebuilt,
 levels, faults" (`runs/2026-12-26-release-1.1.rst`). Its hand-off views and per-lane
 skew report at SS and FF were written from that run's final database by `make handoff` at the same
-commit. The commits after `948e8de` change only the records, the README, the design review, `runs/signoff.csv`
-and the wording of the pending row.
+commit. The commits after `948e8de` change the records, the README, the plan's and the design
+review's wording, `runs/signoff.csv`, the wording of the pending row, and how `make ci` orders its
+flow checks (`ade269f`); none of them changes the RTL, the constraints or the flow's stages.
 
 ## Tools
 
