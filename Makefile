@@ -411,13 +411,11 @@ early: ci-place
 # The test command of the repository: the flow's chain (synthesis, placement, then the flow's checks and
 # early sign-off side by side on the placed database, and the pin-side case) and the function checks run
 # as two makes side by side. Under one make -j 2 the flow's chain got its first slot only after the
-# short targets, and CI took 1,234 s alone. The function checks end before placement starts, so the
-# flow's chain places at CI_FLOW_CORES threads.
+# short targets, and CI took 1,234 s alone.
 CI_FLOW = ci-flow early flow-case-pin-side
-CI_FLOW_CORES = 12
 CI_FUNCTION = function check-cases model-test unit level-proof-fault restart-fault xcheck
 ci:
-	@$(MAKE) --no-print-directory -j 4 NUM_CORES=$(CI_FLOW_CORES) $(CI_FLOW) & flow=$$!; \
+	@$(MAKE) --no-print-directory -j 4 $(CI_FLOW) & flow=$$!; \
 	status=0; $(MAKE) --no-print-directory $(CI_FUNCTION) || status=1; \
 	wait $$flow || status=1; \
 	if [ $$status -ne 0 ]; then echo "ci: failed"; exit 1; fi; \
