@@ -88,7 +88,7 @@ CI (`.ci/run`, with an empty home folder, alone on the machine) passed in 1,461 
 `ade269f`, which is over the aim of 20 minutes. That commit runs the flow's checks and early sign-off
 side by side after placement, which took that part from 4.8 to 3.4 minutes; it also placed at 12
 threads instead of 8, which gained nothing (7.0 against 7.3 minutes), so `d370716` places at 8
-again; CI passed on a clean clone of `d370716` in 1,574 s (placement 6.8 minutes at 8 threads). In the ade269f run synthesis took 10.4
+again; CI passed on a clean clone of `d370716` in 1,574 s (placement 7.2 minutes at 8 threads). In the ade269f run synthesis took 10.4
 minutes and the function checks 10.1, each more than the run before, so the whole time did not fall.
 On a clean clone of `483182a`, with the checks one after another, CI had passed in 1,399 s
 (synthesis 9.5 minutes, placement 7.3). Earlier it passed in 838 s on a clean clone of `abafefb`, on
