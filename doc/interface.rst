@@ -200,7 +200,8 @@ the two cycles before that edge is discarded.
 reset         minimum length     first access after the pin rises
 ============  =================  ============================================================
 core_rst_n    16 core_clk        ``pix_ready`` is low until the 3rd ``core_clk`` edge
-lane_rst_n    16 lane_clk        ``lane_valid`` stays low until the next frame
+lane_rst_n    16 lane_clk        a ``pix_sof`` offered from the first ``core_clk`` cycle starts
+                                 the next frame
 ring_rst_n    8 ring_clk         a packet may begin at the 6th ``ring_clk`` edge
 ============  =================  ============================================================
 
@@ -212,15 +213,21 @@ What each reset does alone:
   the words already on the pins, and the first word of a frame whose start code has gone out) and
   wait for the next frame's start code. The staging registers
   are not changed.
-- **lane_rst_n** empties both rate buffers. The core drops the frame in progress, discards every
-  group while the flush lasts, and resumes at the first ``pix_sof`` after it. The lanes send
-  nothing valid until that frame; ``fclk`` keeps running.
+- **lane_rst_n** empties both rate buffers. The core drops the frame in progress, and with it
+  every group taken between the fall of the pin and the fall of ``pix_ready``, which comes at
+  most 4 ``lane_clk`` plus 5 ``core_clk`` cycles later. ``pix_ready`` then stays low while the
+  flush lasts, until at most 4 ``lane_clk`` plus 6 ``core_clk`` cycles after the pin rises
+  (13.9 ns at the rated clocks). After the flush, groups are taken and discarded up to the first
+  ``pix_sof``, which starts the next frame. The lanes send nothing valid until that frame, and
+  ``fclk`` keeps running.
 - **ring_rst_n** returns the staging registers and STATUS's sticky bits to their reset values and
   cancels a pending commit whose copy has not started. A frame in progress continues with the
   active set. Bytes in the node are lost.
 
 Both sides of each crossing return to idle whichever resets are asserted, alone or together, and
-in any order.
+in any order. When ``core_rst_n`` and ``lane_rst_n`` are low together, the core's own flush
+follows the lanes' flush, and ``pix_ready`` can stay low until 8 ``lane_clk`` plus 9 ``core_clk``
+cycles after the later of the two pins rises.
 
 Sizes and limits
 ----------------

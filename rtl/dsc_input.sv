@@ -213,11 +213,14 @@ module dsc_input
   // Ready stays low while a pix_sof group sits in the buffer waiting for the engine or a copy,
   // so the display pipe is held at the port and not only once the buffer has filled. A start
   // that waits only for slot 0 keeps ready up, and the third entry absorbs that cycle.
+  // Ready is also low while a rate-buffer flush lasts. A lane reset's flush ends several cycles
+  // after lane_rst_n rises, and a group taken before then would be cleared from the buffer.
   always_ff @(posedge clk) begin
     if (rst) begin
       pix_ready <= 1'b0;
     end else begin
-      pix_ready <= ~rb_high & (count_next != 2'(DEPTH)) & ((sof_count_next == 2'd0) | start_armed);
+      pix_ready <= ~flush & ~rb_high & (count_next != 2'(DEPTH)) &
+                   ((sof_count_next == 2'd0) | start_armed);
     end
   end
 
