@@ -64,27 +64,27 @@ launched each bit. The port budgets of the plan chapter count from each clock's 
 the registers, so the chip's clock at the pin may be taken as ideal to that extent.
 
 Insertion delay from the pin at SS on the routed and extracted block (``make clock-report``, no
-derate; record whole run). ``ring_clk`` has no insertion limit and is not in the report.
+derate, release 1.1 run). ``ring_clk`` has no insertion limit and is not in the report.
 
 ==========  ======  ==================  =========
 clock       mode    insertion           skew
 ==========  ======  ==================  =========
-core_clk    func    254.9 to 320.2 ps   65.3 ps
-lane_clk    func    154.9 to 180.0 ps   25.1 ps
-scan_clk    shift   272.3 to 337.5 ps   65.3 ps (core_clk tree)
-scan_clk    shift   283.0 to 308.1 ps   25.1 ps (lane_clk tree)
+core_clk    func    247.9 to 298.4 ps   50.6 ps
+lane_clk    func    170.2 to 189.7 ps   19.5 ps
+scan_clk    shift   269.3 to 319.9 ps   50.6 ps (core_clk tree)
+scan_clk    shift   275.9 to 295.4 ps   19.5 ps (lane_clk tree)
 ==========  ======  ==================  =========
 
-Each lane's data reaches the pins within -23.4 to +3.1 ps of its fclk[k] edge at SS and -9.9 to
-+7.4 ps at FF (``make lane-skew``, whole run), against ±35 ps.
+Each lane's data reaches the pins within -22.3 to +6.9 ps of its fclk[k] edge at SS and -8.9 to
++11.1 ps at FF (``make lane-skew``, release 1.1 run), against ±35 ps.
 
 The Liberty models of the hand-off views carry each clock port's insertion as its
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, rise and fall apart, counted from an ideal
-edge at the pin because the chip's own driver comes on top. In full pass 3's SS model the rise arcs
-gave core_clk 215.8 to 283.9 ps and lane_clk 132.5 to 162.9 ps, and with the constraints' BUFx4 at
-the pin 247.4 to 316.6 ps and 144.8 to 176.6 ps, since the clock report takes each sink's late
-arrival. The views of the whole run come from its final database (``make handoff``); their arcs
-were not compared with the clock report in that run.
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, counted from an ideal edge at the pin
+because the chip's own driver comes on top. In the release 1.1 run's models (``make clock-arcs``,
+the last step of ``make handoff``) the arcs equal the sinks' arrivals with the ports undriven. At
+SS they are 204.2 to 267.4 ps for core_clk, 149.0 to 177.9 ps for lane_clk and 76.3 to 139.7 ps
+for ring_clk. The clock report's latest sinks are later by the BUFx4 that the constraints put at
+each clock pin, 31.0, 11.8 and 18.2 ps at SS and 11.0, 4.7 and 6.6 ps at FF.
 
 Port budgets
 ------------
@@ -115,31 +115,30 @@ with its clock running. The interface chapter gives what each reset does alone; 
 reset         minimum length     first access after the pin rises
 ============  =================  ============================================================
 core_rst_n    16 core_clk        ``pix_ready`` is low until the 3rd ``core_clk`` edge
-lane_rst_n    16 lane_clk        ``lane_valid`` stays low until the next frame
+lane_rst_n    16 lane_clk        a ``pix_sof`` offered from the first ``core_clk`` cycle starts
+                                 the next frame
 ring_rst_n    8 ring_clk         a packet may begin at the 6th ``ring_clk`` edge
 ============  =================  ============================================================
 
 The resets need no order. A core reset alone discards frames until a new parameter commit; a lane
-reset alone drops the frame in progress, and the core resumes at the next ``pix_sof``; a ring
-reset alone clears the staging registers while a frame in progress continues.
+reset alone drops the frame in progress and holds ``pix_ready`` low while its flush lasts, and
+the core resumes at the next ``pix_sof``; a ring reset alone clears the staging registers while a
+frame in progress continues.
 
 Power
 -----
 
-At SS, on the bench's workload frame at 800 MHz, sign-off reads 120.1 mW (whole run). The SRAM
-macros' share is an estimate from their abstract models.
+At SS, on the bench's workload frame at 800 MHz, sign-off reads 114.1 mW, 65.8 mW of it in the
+SRAM macros and 13.8 mW in the clock (release 1.1 run). The macros' share is an estimate from
+their abstract models.
 
 Misses that stand
 -----------------
 
-The whole run is not signed off. Its one miss, in the sign-off pending list:
-
-- setup in func at SS: -48.8 ps at 202 of 27,177 endpoints, all inside the loop core, so no port
-  budget is involved. At TT and FF setup passes (+21.5 and +19.6 ps).
-
-Hold passes in both modes at SS, TT and FF, the tester's input budgets in shift included (worst
-+1.6 ps at FF in both modes). Slew, capacitance and port buffers pass (worst slew 298.1 ps against
-320).
+Release 1.1 is signed off, so no timing, electrical or layout miss stands. Setup passes in func
+at SS, TT and FF (worst +8.1 ps at SS), and hold passes in both modes at every corner, the
+tester's input budgets in shift included (worst +2.5 ps at FF in both modes). Slew, capacitance
+and port buffers pass (worst slew 300.9 ps against 320).
 
 Test
 ----

@@ -41,7 +41,10 @@ scan_out            out    16      scan_clk     scan chain outputs, 0 in the RTL
 ==================  =====  ======  ===========  ===================================================
 
 Every input is sampled by a register of its clock and every output comes from a register, so the
-port budgets of the plan apply at the pins. In functional mode ``scan_en`` and ``test_mode`` must
+port budgets of the plan apply at the pins. The function holds with each clock at or below its
+rated frequency and ``core_clk`` at least twice ``ring_clk``, so that a ring reset reaches the core
+before it clears the staging registers. The bounds in cycles that the Resets section gives for
+``core_rst_n`` and ``lane_rst_n`` hold at the rated frequencies. In functional mode ``scan_en`` and ``test_mode`` must
 be 0 and ``scan_in`` is ignored.
 
 Pixel input
@@ -60,22 +63,25 @@ slice 0 and ``slice_groups`` groups of slice 1, sent in alternation, slice 0 fir
 ``pix_sof`` is high on the first group of the frame (slice 0, line 0, group 0) and on no other.
 ``pix_sol`` is high on group 0 of each line of each slice. ``pix_slice`` gives the group's slice.
 The engine follows this order with its own counters. The markers are checked against them, and a
-mismatch sets ``STATUS.marker_error`` while the group is taken where the counters put it.
+mismatch sets ``STATUS.marker_error`` while the group is taken where the counters put it. Groups
+that are discarded are not checked.
 
 Between frames, and when no valid parameter set is loaded, groups without ``pix_sof`` are taken
 and discarded. A group with ``pix_sof`` starts a frame only when the engine is empty: the pipeline,
 the balance FIFOs and both rate buffers have drained and the lanes have sent the last word. Until
-then the group waits and ``pix_ready`` is low. A group with ``pix_sof`` that arrives while a frame
-is in progress is taken as the next group of that frame and sets ``STATUS.marker_error``. When no
-valid parameter set is loaded and no commit is pending, a group with ``pix_sof`` is taken and
-discarded like the others. A pending commit always goes first: the group waits for the copy and
+then the group waits in the input buffer, and ``pix_ready`` is low for the groups after it. A
+frame is in progress from the transfer of its ``pix_sof`` group. A group with ``pix_sof`` that
+arrives while a frame is in progress is taken as the next group of that frame and sets
+``STATUS.marker_error``. When no valid parameter set is loaded and no commit is pending, a group
+with ``pix_sof`` is taken and discarded like the others. A pending commit always goes first: the group waits for the copy and
 then starts the frame with the new set.
 
 The engine codes one group a cycle. Inside, cycles are given to the slices in turn by a
 free-running slot counter, and a group of slice ``s`` enters the pipeline only in slot ``s``.
 After a gap of odd length in the input, the next group waits one cycle for its slot. This costs
 nothing while groups arrive back to back. ``pix_ready`` also falls while either slice's rate
-buffer holds more than 192 of its 256 words, and the frame resumes where it stopped.
+buffer holds more than 192 of its 256 words, and for up to two cycles after a group with
+``pix_sof`` taken inside a frame, and the frame resumes where it stopped.
 
 Register ring
 -------------
@@ -91,7 +97,8 @@ byte    meaning
 0       hop count; a node takes the packet when it arrives with 0, and every node passes it on
         one less (modulo 256)
 1       command and status: bit 0 is 1 for a write and 0 for a read; bit 7 (done) and bit 6
-        (refused) are set by the node that takes the packet; other bits are passed on as they are
+        (refused) are set by the node that takes the packet; other bits are passed on as they are.
+        A master sends bits 7 and 6 as 0
 2       register address
 3       write data; for a read, the taking node replaces it with the register's value
 ======  ========================================================================================
@@ -144,18 +151,25 @@ bit  name                 meaning
 ===  ===================  =======================================================================
 
 ``set_valid`` and ``marker_error`` come from the core through synchronizers, so they follow an
-event by a few ``ring_clk`` cycles.
+event by a few ``ring_clk`` cycles, within 4 ``ring_clk`` plus 4 ``core_clk`` cycles. The event is
+the copy or the fall of ``core_rst_n`` for ``set_valid``, and for ``marker_error`` the entry of the
+group with the wrong marker into the pipeline. A marker error that follows another while the
+earlier one's request is still being acknowledged waits for that handshake, and shows within
+12 ``ring_clk`` plus 9 ``core_clk`` cycles. After a copy, ``set_valid`` reads 1 no later than
+``commit_pending`` reads 0.
 
 **Commit.** A write of COMMIT with bit 0 set checks the staged set. It is valid when
 ``16 <= slice_groups <= 640``, ``1 <= slice_height``, ``96 <= bpp <= 480``,
 ``initial_qp <= 19``, ``8 <= line_buf_depth <= 10``, ``rc_model_size <= 8192`` and, for every r,
 ``rc_min_qp[r] <= rc_max_qp[r] <= 19``. A valid set raises ``commit_pending``. An invalid one is
 refused: the packet returns with bit 6 set, ``commit_refused`` is set (``write_refused`` is not)
-and nothing is copied. The core copies the staged set when
-the engine is empty, which is at once when no frame is in progress, and otherwise after the frame
-in progress has been sent. While a commit is pending, a ``pix_sof`` group waits for the copy.
-``commit_pending`` falls when the copy has completed and the handshake is idle again, and the
-next commit can then be requested.
+and nothing is copied. The core copies the staged set when the engine is empty, which is at once
+when no frame is in progress, and otherwise after the frame in progress has been sent, or before
+it starts while its ``pix_sof`` group still waits in the input buffer. The engine is empty within
+6 ``core_clk`` cycles after the first lane cycle of the frame's last word. While a commit is
+pending, a ``pix_sof`` group waits for the copy. ``commit_pending`` falls when the copy has
+completed and the handshake is idle again, within 7 ``ring_clk`` plus 4 ``core_clk`` cycles of
+the copy, and the next commit can then be requested.
 
 **Requests that meet.**
 
@@ -163,8 +177,9 @@ next commit can then be requested.
   packet returns with bit 6 set and ``write_refused`` is set). The staged set stays as it was
   when the commit was requested.
 - A write of 1 to a sticky STATUS bit in the same cycle as the event that sets it leaves it set.
-- A commit and a ``pix_sof`` that reach the core together: the copy is made first and the frame
-  is coded with the new set.
+- A commit goes before a ``pix_sof`` taken from the third ``core_clk`` edge after the
+  ``ring_clk`` edge that samples the COMMIT data byte. A ``pix_sof`` taken earlier may start its
+  frame with the old set.
 
 Lanes
 -----
