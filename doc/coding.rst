@@ -3,12 +3,15 @@ Coding
 
 This chapter defines, bit for bit, what ``dsc_encoder`` puts on its lanes for a given picture and
 parameter set. The reference model in ``model/`` implements exactly these rules and the RTL must
-match it. The coding uses the DSC 1.2a tool set (YCoCg-R, MMAP, block and midpoint prediction,
-indexed color history, delta-size-unit VLC into substreams, buffer-fullness rate control and
-substream multiplexing). The tables, thresholds and some rules below are this design's own
-choices, made so that the two loops close in two core cycles. Conformance of the bitstream to a
-DSC 1.2a decoder has not been tested, because neither the standard's reference decoder nor its
-conformance streams are available to the project.
+match it. The coding uses the tool set of the VESA Display Stream Compression (DSC) Standard,
+version 1.2a (YCoCg-R, MMAP, block and midpoint prediction, indexed color history, delta-size-unit
+VLC into substreams, buffer-fullness rate control and substream multiplexing), but the stream is
+not DSC 1.2a. The tables, thresholds and several rules below are this design's own, chosen so that
+the two loops close in two core cycles. MMAP predicts all three pixels of a group from the group's
+left neighbour, where the standard chains through the group's earlier pixels. The mode codes and
+the history's offer rule differ from the standard's, the rate control has none of the picture
+parameter set's offsets, delays and flatness settings, nothing sizes a slice's chunks, and the mux
+word is 64 bits where the standard's is 48. A DSC 1.2a decoder therefore cannot decode the lanes.
 
 Notation
 --------

@@ -140,6 +140,10 @@ at SS, TT and FF (worst +8.1 ps at SS), and hold passes in both modes at every c
 tester's input budgets in shift included (worst +2.5 ps at FF in both modes). Slew, capacitance
 and port buffers pass (worst slew 300.9 ps against 320).
 
+The coded stream is not DSC 1.2a. It follows the coding chapter, whose prediction, rate control
+and substream multiplexing are the design's own, with 64-bit mux words and no chunk sizing, so a
+DSC 1.2a decoder cannot decode the lanes.
+
 Test
 ----
 

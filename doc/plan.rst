@@ -10,7 +10,8 @@ The block is hardened flat in ASAP7 with 14 SRAM macros and is signed off in two
 and ``shift``, at the SS and FF corners.
 
 The interface chapter gives what is seen at the ports and registers, and the coding chapter gives
-the coded stream bit for bit. This chapter describes how the block is built: units, pipeline,
+the coded stream bit for bit. That coding uses the DSC 1.2a tools with rules of the design's own,
+so the stream is not DSC 1.2a and a DSC 1.2a decoder cannot decode it (coding chapter). This chapter describes how the block is built: units, pipeline,
 memories, clocks and resets, floorplan and budgets. The design review table lists the faults
 found in this plan and the test or run that covers each.
 
