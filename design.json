@@ -90,7 +90,7 @@
       "+test=coding",
       "+test=mpp +lane_period_ns=12",
       "+test=core_reset",
-      "+test=lane_reset",
+      "+test=lane_reset_resume,lane_reset",
       "+test=ring",
       "+test=commit",
       "+test=resets",

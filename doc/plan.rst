@@ -476,6 +476,15 @@ return to idle fails the step after it.
      - ``reset_lengths``
      - the next frame's ``pix_sof``, offered in the first core_clk cycle after the pin rises, is
        coded whole or discarded whole, and the frame after it is checked word by word
+   * - first access after lane_rst_n, 0 to 10 core_clk cycles after the rise
+     - ``lane_reset_resume``, which shares its ``+test=`` entry with ``lane_reset`` and runs first
+     - lane resets of 16, 17, 24 and 40 lane_clk on the ``small`` case, falling at a random
+       core_clk phase while groups are offered, while the lanes send a frame, or between frames.
+       At every length and point the next frame's ``pix_sof`` is offered in the first core_clk
+       cycle after the pin rises, and at one point for each length 1 to 10 cycles later. Each of
+       the 52 frames must arrive whole ("frame N after a lane reset of L lane_clk ...: frames
+       still missing"), and no other word may follow the reset ("... words after the reset for a
+       frame of ...")
    * - first access after ring_rst_n
      - every run (power-up), ``ring``, ``resets``, ``reset_lengths``
      - a packet at the 6th ring_clk edge, checked by "write of AA was refused", the returned hop
