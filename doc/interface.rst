@@ -43,8 +43,8 @@ scan_out            out    16      scan_clk     scan chain outputs, 0 in the RTL
 Every input is sampled by a register of its clock and every output comes from a register, so the
 port budgets of the plan apply at the pins. The function holds with each clock at or below its
 rated frequency and ``core_clk`` at least twice ``ring_clk``, so that a ring reset reaches the core
-before it clears the staging registers. The bounds in cycles that the Resets section gives for
-``core_rst_n`` and ``lane_rst_n`` hold at the rated frequencies. In functional mode ``scan_en`` and ``test_mode`` must
+before it clears the staging registers. The bounds in cycles that the Lanes and Resets sections
+give hold at the rated frequencies. In functional mode ``scan_en`` and ``test_mode`` must
 be 0 and ``scan_in`` is ignored.
 
 Pixel input
@@ -151,7 +151,7 @@ bit  name                 meaning
 ===  ===================  =======================================================================
 
 ``set_valid`` and ``marker_error`` come from the core through synchronizers, so they follow an
-event by a few ``ring_clk`` cycles, within 4 ``ring_clk`` plus 4 ``core_clk`` cycles. The event is
+event by a few ``ring_clk`` cycles, within 4 ``ring_clk`` plus 5 ``core_clk`` cycles. The event is
 the copy or the fall of ``core_rst_n`` for ``set_valid``, and for ``marker_error`` the entry of the
 group with the wrong marker into the pipeline. A marker error that follows another while the
 earlier one's request is still being acknowledged waits for that handshake, and shows within
@@ -193,7 +193,11 @@ middle of the bit. Skew between lanes is up to 150 ps.
 A 64-bit word of the slice's stream takes two cycles with ``lane_valid`` high on both lanes of the
 slice: bits 63:48 on lane ``2s`` and 47:32 on lane ``2s+1``, then 31:16 and 15:0. The two cycles of
 a word are consecutive. A slice's lanes send whenever its rate buffer holds a word, and
-``lane_valid`` is low when it holds none.
+``lane_valid`` is low when it holds none. A word's first lane cycle comes at most 21 ``core_clk``
+plus 8 ``lane_clk`` cycles after the transfer of the group that makes it the next complete word of
+the slice's stream, or two ``lane_clk`` cycles after the word before it, whichever is later
+(39.1 ns at the rated clocks). The padded words that a slice's last group sends count as completed
+by that group.
 
 In the cycle before the first word of each frame, both lanes of each slice carry the start code
 ``16'hD5C3`` with ``lane_valid`` low. In every other cycle with ``lane_valid`` low, ``lane_data``
@@ -224,15 +228,15 @@ What each reset does alone:
 
 - **core_rst_n** empties the pipeline, the balance FIFOs and both rate buffers, and clears the
   active set (``set_valid`` = 0), so frames are discarded until a new commit is copied. A commit
-  that is pending when the reset ends is copied then. The lanes drop the frame in progress (after
-  the words already on the pins, and the first word of a frame whose start code has gone out) and
-  wait for the next frame's start code. The staging registers
-  are not changed.
+  that is pending when the reset ends is copied then. The lanes drop the frame in progress (no
+  word starts later than 5 ``core_clk`` plus 4 ``lane_clk`` cycles after the pin falls, except the
+  first word of a frame whose start code has gone out by then) and wait for the next frame's start
+  code. The staging registers are not changed.
 - **lane_rst_n** empties both rate buffers. The core drops the frame in progress, and with it
   every group taken between the fall of the pin and the fall of ``pix_ready``, which comes at
-  most 4 ``lane_clk`` plus 5 ``core_clk`` cycles later. ``pix_ready`` then stays low while the
-  flush lasts, until at most 4 ``lane_clk`` plus 6 ``core_clk`` cycles after the pin rises
-  (13.9 ns at the rated clocks). After the flush, groups are taken and discarded up to the first
+  most 5 ``lane_clk`` plus 5 ``core_clk`` cycles later. ``pix_ready`` then stays low while the
+  flush lasts, until at most 5 ``lane_clk`` plus 6 ``core_clk`` cycles after the pin rises
+  (15.5 ns at the rated clocks). After the flush, groups are taken and discarded up to the first
   ``pix_sof``, which starts the next frame. The lanes send nothing valid until that frame, and
   ``fclk`` keeps running.
 - **ring_rst_n** returns the staging registers and STATUS's sticky bits to their reset values and
@@ -241,7 +245,7 @@ What each reset does alone:
 
 Both sides of each crossing return to idle whichever resets are asserted, alone or together, and
 in any order. When ``core_rst_n`` and ``lane_rst_n`` are low together, the core's own flush
-follows the lanes' flush, and ``pix_ready`` can stay low until 8 ``lane_clk`` plus 9 ``core_clk``
+follows the lanes' flush, and ``pix_ready`` can stay low until 9 ``lane_clk`` plus 9 ``core_clk``
 cycles after the later of the two pins rises.
 
 Sizes and limits
