@@ -462,7 +462,13 @@ return to idle fails the step after it.
    * - lane_rst_n alone in mid-traffic
      - ``lane_reset``, ``reset_lengths``
      - "lane_valid[k] high while lane reset acts", "fclk[k] has stopped", "frame after the lane
-       reset at phase N"
+       reset at phase N", and no other word after the pin rises ("N words on the lanes of slice
+       S since lane_rst_n rose"). ``pix_ready`` is timed from the pin's edges against the
+       interface chapter's bounds. It must be low from the fall bound until the pin rises in
+       every lane reset of both runs after power-up ("pix_ready high N ns after lane_rst_n
+       fell"), and high again by the rise bound while a group is offered in ``lane_reset`` and in
+       the rounds of ``reset_lengths`` without a core reset ("pix_ready still low N ns after
+       lane_rst_n rose")
    * - ring_rst_n alone in mid-traffic
      - ``ring``, ``reset_lengths``
      - "ring_out_valid high while the ring reset acts", reset values read back ("register 08
@@ -471,11 +477,17 @@ return to idle fails the step after it.
      - ``core_reset``, ``resets``, ``reset_lengths``
      - groups are offered from the first cycle after the pin rises. "pix_ready high for core_clk
        edge N after the core reset" for N up to 3, and "first group after the core reset taken
-       at edge N" unless N is 4
+       at edge N" unless N is 4. In a round of ``reset_lengths`` whose lane reset was low together
+       with the core reset, the first edge after the later pin rises that leaves ``pix_ready``
+       high must come within 9 lane_clk plus 9 core_clk cycles instead ("pix_ready still low N ns
+       after the later reset pin rose")
    * - first access after lane_rst_n
-     - ``reset_lengths``
-     - the next frame's ``pix_sof``, offered in the first core_clk cycle after the pin rises, is
-       coded whole or discarded whole, and the frame after it is checked word by word
+     - ``lane_reset``, ``reset_lengths``
+     - ``reset_lengths`` offers the next frame's ``pix_sof`` in the first core_clk cycle after the
+       pin rises. The last part of ``lane_reset`` offers it while the pin is still low, from the
+       first edge at which ``pix_ready`` must be low, so that it waits out the flush. Either way
+       that frame must be coded whole, with no other word since the rise ("frame offered in the
+       first cycle after resets ...", "frames after the lane reset across a frame start")
    * - first access after lane_rst_n, 0 to 10 core_clk cycles after the rise
      - ``lane_reset_resume``, which shares its ``+test=`` entry with ``lane_reset`` and runs first
      - lane resets of 16, 17, 24 and 40 lane_clk on the ``small`` case, falling at a random
@@ -516,7 +528,9 @@ return to idle fails the step after it.
      - ``reset_lengths``, ``reset_lanes``
      - a core reset 0 to 36 core_clk cycles after a lane reset falls, a lane reset 0 to 28
        lane_clk cycles after a core reset falls, and each reset again 1 to 20 core_clk or 1 to 16
-       lane_clk cycles after it ends, each followed by a frame ("no word follows the start code")
+       lane_clk cycles after it ends, each followed by a frame ("no word follows the start code").
+       Where the two pins of a ``reset_lengths`` pair were low together, ``pix_ready`` is held to
+       the bound of the row on the first access after core_rst_n, with no group offered
    * - each cycle of the commit handshake, ring to core and back
      - ``reset_commit``
      - core reset in each core_clk cycle from 4 before the edge that samples byte 3 of the COMMIT
