@@ -196,9 +196,11 @@ that covers it. Bench runs are named as in ``design.json``; ``flow`` runs are re
      - A lane reset that spans a frame start: the next frame's first words are lost, and the
        lanes either send it from its middle or wait for a start that never comes.
      - serious
-     - While the flush lasts the core discards every group and resumes at the first pix_sof
-       after it; the frame start is a four-phase handshake that both resets return to idle.
-     - bench ``test=lane_reset`` (reset across a frame start)
+     - The core drops the frame in progress and holds pix_ready low while the flush lasts, then
+       discards groups up to the first pix_sof; the frame start is a four-phase handshake that
+       both resets return to idle.
+     - bench ``test=lane_reset`` (reset across a frame start) and ``lane_reset_resume`` (the
+       frame offered 0 to 10 core_clk cycles after the pin rises, coded whole)
    * - C2
      - An asynchronous reset assertion changes ``pix_ready`` or ``lane_valid`` inside the
        receiver's setup window or makes it metastable.

@@ -552,12 +552,10 @@ return to idle fails the step after it.
      - not covered
      - only the ten steps of the row above
 
-Two results are neither pass nor fail. The frame offered in the first cycle after a lane reset
-was discarded in all four rounds of ``reset_lengths``. The interface chapter allows this, since
-the flush may outlast the pin, but it does not bound that time, so a display pipe cannot tell
-which frame will be coded first. A ring reset during a commit kept the old set when its pin fell
-up to 0.3 ns after the edge that samples byte 3, and gave the new set from half a ring_clk cycle
-later.
+The frame whose ``pix_sof`` is offered in the first cycle after a lane reset, or in any of the ten
+cycles after it, is coded whole in every round of ``lane_reset_resume`` (52 frames), and in every
+round of ``reset_lengths``. One result is neither pass nor fail. A ring reset during a commit kept the old set when its pin fell up to 0.3 ns after the edge
+that samples byte 3, and gave the new set from half a ring_clk cycle later.
 
 The first version of these runs found one fault. A core reset whose flush reached the lane side in
 the cycle after a slice's start code had gone out left that start code on the lanes with no word
