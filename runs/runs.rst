@@ -308,3 +308,15 @@ file.
      - pass (0 router markers)
      - 16,615.2 (sign-off)
      - 2026-12-26-release-1.1.rst
+   * - 2026-12-27
+     - whole run (``make signoff`` from a clean checkout), stopped before detailed routing; then
+       ``signoff run --only crossings`` on its pre-route database
+     - 25e5e79
+     - pre-route repair; crossings PASS (10 of 10)
+     - +40.0 (global route's repair)
+     - 0.0 (global route's repair)
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - 2026-12-27-whole-run-stopped.rst

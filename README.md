@@ -1,10 +1,12 @@
 # dsc_encoder
 
-`dsc_encoder` is one DSC 1.2a encoder engine of a display controller, hardened flat in ASAP7 at an
-800 MHz core clock. It codes two horizontally adjacent slices, interleaved group by group, at one
-three-pixel group a cycle (2.4 Gpixel/s), and sends each slice's stream over its own pair of 16-bit
-source-synchronous lanes. Parameters arrive over an 8-bit register ring. The block holds 14 SRAM
-macros and is signed off in two modes, `func` and `shift`, at SS and FF.
+`dsc_encoder` is one display stream compression encoder engine of a display controller, hardened
+flat in ASAP7 at an 800 MHz core clock. It codes two horizontally adjacent slices, interleaved group
+by group, at one three-pixel group a cycle (2.4 Gpixel/s), and sends each slice's stream over its own
+pair of 16-bit source-synchronous lanes. Parameters arrive over an 8-bit register ring. The block
+holds 14 SRAM macros and is signed off in two modes, `func` and `shift`, at SS and FF. Its coding
+uses the tools of DSC 1.2a, but the stream is **not DSC 1.2a**: a DSC 1.2a decoder cannot decode
+the lanes (see what is open).
 
 ![routed layout of the release 1.1 run, placed cells coloured by unit, with the SRAM macros and the pin groups](runs/2026-12-26-release-1.1-units.png)
 
@@ -22,7 +24,19 @@ placement split the 42 large nets, the tree left no register on a trunk net, and
 extra hold before routing left shift hold at +2.5 ps at its worst (an SRAM input); the ECO stage
 found nothing to mend and started no router.
 
-Every figure below is from that run ("release 1.1 run", `948e8de`) unless the row names another.
+The RTL after the release differs in one change, which has not been laid out: since `94c2da4`
+`pix_ready` is low while a rate-buffer flush lasts, so that a frame offered right after `lane_rst_n`
+rises is coded whole instead of being taken and cleared by the flush (the interface chapter's
+Resets section gives the bounds, and the bench's `lane_reset_resume` checks 52 such frames). The
+other commits after the release change the bench, the documents and the sign-off configuration's
+crossing entries, which since `25e5e79` permit only the Gray pointers and the top bit of each binary
+pointer. A whole run of `25e5e79` (release 1.1's RTL and flow with those entries) matched the release
+run's counts at every stage up to the pre-route repair and was stopped there, before detailed
+routing, because this machine ran it at about half the release run's speed. Sign-off's crossings
+check passed on its pre-route database (10 of 10, 390 crossings); no routed database of that commit
+exists (`runs/2026-12-27-whole-run-stopped.rst`).
+
+Every figure below is from the release 1.1 run (`948e8de`) unless the row names another.
 
 | target (SS, 0.63 V, 100 C unless stated) | specification | measured | run, commit |
 |---|---|---|---|
@@ -46,7 +60,7 @@ Every figure below is from that run ("release 1.1 run", `948e8de`) unless the ro
 | cells | planned 145,000 (the estimate of 49,000 instances corrected to the frozen RTL at 2 slices); bar 290,000 | 121,007 synthesized, 110,744 logic cells; 127,471 placed | release 1.1 run, sign-off |
 | detailed routing memory | (no target; the machine has 47 GB) | peak 39,970 MB at 12 threads | release 1.1 run |
 
-What is closed: the function (the bench's twelve runs pass against the bit-exact model, including each
+What is closed: the function as the coding and interface chapters define it (the bench's twelve runs pass against the bit-exact model, including each
 reset alone, together and at its minimum length, across the crossings' handshakes and from a random
 start; the table of reset cases in the plan's Tests chapter lists one case covered only in part), the
 pixel rate, coverage, and in the release 1.1 run every sign-off check (28 passed, with frozen,
@@ -70,6 +84,18 @@ in the loop stages.
 
 What is open, and the weaknesses that are known:
 
+- The coded stream is not DSC 1.2a. The coding chapter keeps the DSC 1.2a tools but replaces
+  several of the standard's rules with the design's own: MMAP predicts a group from its left
+  neighbour alone, the mode codes and the history's offer rule differ, the rate control has none
+  of the picture parameter set's offsets, delays and flatness settings, nothing sizes a slice's
+  chunks, and the mux word is 64 bits instead of 48. With a 12 bpp set of 48-pixel, two-line
+  slices the model codes a flat picture to 384 bits a slice and a random one to 2,176, where
+  DSC 1.2a gives every slice 1,152 bits. Recoding to the standard is not started. It needs the
+  standard's text and a reference decoder to test against, neither of which the project has, and
+  a new architecture review, since the standard's prediction chain and rate control lengthen both
+  loops.
+- The RTL change after the release (`pix_ready` during a flush) has not been through synthesis,
+  layout or sign-off beyond the function checks of CI.
 - Mutants: survivor 8 of the draw (`rtl/dsc_ich_level.sv:66`, the level encoder's odd levels stuck
   at 0) survives the bench, which reaches a history match at exactly ql = level - 1 too rarely; the
   history-level proof rejects exactly that mutant (`make level-proof-fault`), and it stays a row in
@@ -120,9 +146,11 @@ in SIGNOFF PASS with every own check passing, after which `signoff run signoff/d
 --release` printed "SIGNOFF PASS dsc_encoder: 29 passed; not applicable: frozen, antenna, rebuilt,
 levels, faults" (`runs/2026-12-26-release-1.1.rst`). Its hand-off views and per-lane
 skew report at SS and FF were written from that run's final database by `make handoff` at the same
-commit. The commits after `948e8de` change the records, the README, the plan's and the design
-review's wording, `runs/signoff.csv`, the wording of the pending row, and how `make ci` orders its
-flow checks (`ade269f`); none of them changes the RTL, the constraints or the flow's stages.
+commit. The commits after `948e8de` change the records, the documents, `runs/signoff.csv`, the
+wording of the pending row, how `make ci` orders its flow checks (`ade269f`), the crossing entries of
+the sign-off configuration (`25e5e79`) and the bench. One changes the RTL (`94c2da4`, `pix_ready`
+during a flush), so a `make signoff` at a later commit builds a netlist that release 1.1 does not
+hold. None changes the constraints or the flow's stages.
 
 ## Tools
 
@@ -159,5 +187,3 @@ memory and swap, and `make` stops ahead of it with that message when less is fre
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `runs/` | the table of runs and a record of each run that decided something |
 
-The coding uses the DSC 1.2a tools, with tables and some rules of this design's own (see the coding
-chapter). Its conformance to a DSC 1.2a decoder has not been tested.
