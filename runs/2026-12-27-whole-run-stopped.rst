@@ -11,8 +11,9 @@ constraints and flow are release 1.1's.
 
 The run was stopped at 10:51:48, 2 h 42 min in, once the pre-route repair had written
 ``5_2_route_pre.odb`` and detailed routing had started. On this machine every stage took 1.5 to 2
-times as long as in the release 1.1 run (placement 87 min against 49.5), so the run could not have
-reached its verdict within the working session. It has no sign-off verdict.
+times as long as in the release 1.1 run (placement 87 min against 49.5), with up to four simulation
+processes beside it, so the whole run would have needed about seven hours, and it was stopped to
+free the machine. It has no sign-off verdict.
 
 Stages
 ------
