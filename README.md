@@ -110,8 +110,10 @@ What is open, and the weaknesses that are known:
 - The record check compares later runs with `runs/signoff.csv`, which the release 1.1 run wrote;
   a run that moves the main figures by more than 2% fails it until it is recorded again.
 
-CI (`.ci/run`, with an empty home folder, alone on the machine) passed in 1,461 s on a clean clone of
-`ade269f`, which is over the aim of 20 minutes. That commit runs the flow's checks and early sign-off
+CI (`.ci/run`, with an empty home folder, alone on the machine) passed in 2,261 s on a clean clone of
+`c1dc826` ("ci: 10 passed, 0 failed"), far over the aim of 20 minutes, on a machine that ran the
+flow's stages 1.5 to 2 times slower than the release run's. Before that it passed in 1,461 s on a
+clean clone of `ade269f`, also over the aim. That commit runs the flow's checks and early sign-off
 side by side after placement, which took that part from 4.8 to 3.4 minutes; it also placed at 12
 threads instead of 8, which gained nothing (7.0 against 7.3 minutes), so `d370716` places at 8
 again; CI passed on a clean clone of `d370716` in 1,574 s (placement 7.2 minutes at 8 threads). In the ade269f run synthesis took 10.4
