@@ -94,8 +94,10 @@ What is open, and the weaknesses that are known:
   standard's text and a reference decoder to test against, neither of which the project has, and
   a new architecture review, since the standard's prediction chain and rate control lengthen both
   loops.
-- The RTL change after the release (`pix_ready` during a flush) has not been through synthesis,
-  layout or sign-off beyond the function checks of CI.
+- The RTL change after the release (`pix_ready` during a flush) has been through CI's synthesis
+  and placement, and `signoff run --only gatesim,equiv -D layout=3_3_place_gp` on CI's placed
+  database of `c1dc826` passed (gatesim 24 of 24 on the synthesized and placed netlists, equiv 6 of
+  6). It has not been through the clock tree, routing or sign-off.
 - Mutants: survivor 8 of the draw (`rtl/dsc_ich_level.sv:66`, the level encoder's odd levels stuck
   at 0) survives the bench, which reaches a history match at exactly ql = level - 1 too rarely; the
   history-level proof rejects exactly that mutant (`make level-proof-fault`), and it stays a row in
