@@ -495,8 +495,8 @@ return to idle fails the step after it.
        At every length and point the next frame's ``pix_sof`` is offered in the first core_clk
        cycle after the pin rises, and at one point for each length 1 to 10 cycles later. Each of
        the 52 frames must arrive whole ("frame N after a lane reset of L lane_clk ...: frames
-       still missing"), and no other word may follow the reset ("... words after the reset for a
-       frame of ...")
+       still missing"), and no other word may follow the reset ("... words on the lanes of slice S
+       since the reset's 5th lane_clk edge")
    * - first access after ring_rst_n
      - every run (power-up), ``ring``, ``resets``, ``reset_lengths``
      - a packet at the 6th ring_clk edge, checked by "write of AA was refused", the returned hop
